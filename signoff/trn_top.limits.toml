@@ -77,3 +77,7 @@ max = 272
 [[goal]]
 figure = "bench_grant_latency_half_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 91000
