@@ -121,19 +121,10 @@ scheme = "synchroniser"
 from = ["u_reg_port.req_q", "u_reg_port.core_ack"]
 reason = "the register request (ck_reg to ck_quarter) and the core's acknowledge (ck_quarter to ck_reg) of the four-phase handshake, each through a two-flop synchronizer"
 
-# start_mask takes the held write data on every ck_quarter edge, with no enable, and is read only
-# in the cycle that start_write flags. Its entry comes first, since the first entry that matches a
-# crossing takes it.
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.access_wdata"]
-to = ["u_reg_file.start_mask"]
-reason = "start_mask samples the held write data on every ck_quarter edge and is read only in the cycle that start_write flags; start_write follows from the synchronized request, and the data has been held since the request rose, so the flagged sample is stable. Taken on this reason alone: with an enable from the access state, start_mask would be of the qualified scheme"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
-reason = "address, direction and write data are loaded on ck_reg with the request's rising edge and held until the next request; the core reads them only while the access that the synchronized request starts is valid"
+reason = "address, direction and write data are loaded on ck_reg with the request's rising edge and held until the next request; the core reads them, start_mask included, only while the access that the synchronized request starts is valid"
 
 [[crossing]]
 scheme = "qualified"

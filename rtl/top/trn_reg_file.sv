@@ -237,18 +237,25 @@ module trn_reg_file
     end
   end
 
+  logic start_access;
+
+  assign start_access = state == STATE_IDLE && access_valid && access_write && is_low && word_index == REG_START[7:2];
+
   always_ff @(posedge ck_quarter) begin
     if (!rst_n) begin
       start_write  <= 1'b0;
       slot_spacing <= RESET_SLOT_SPACING;
     end else begin
-      start_write  <= state == STATE_IDLE && access_valid && access_write && is_low && word_index == REG_START[7:2];
+      start_write  <= start_access;
       slot_spacing <= (spacing > {2'd0, window}) ? spacing : {2'd0, window};
     end
   end
 
+  // The write data crosses from ck_reg, so it is loaded only in the access that writes START.
   always_ff @(posedge ck_quarter) begin
-    start_mask <= access_wdata[15:0];
+    if (start_access) begin
+      start_mask <= access_wdata[15:0];
+    end
   end
 
 endmodule
