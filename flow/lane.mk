@@ -14,9 +14,9 @@ export LANE_MIN_CLOCK_LAYER = M4
 export LANE_MAX_ROUTING_LAYER = M6
 
 # Floorplan size
-# The core is sized for 48% after scan insertion, because the clock tree, the port buffers and
-# hold repair added 7 points in the first routed run, and the specification allows 56%.
-export LANE_UTILIZATION = 0.48
+# 145 row pairs give a 52.704 x 78.30 um core. The routed cell area has moved by about 2% between
+# runs with the hold buffers, and this keeps it inside the 54% to 56% band.
+export LANE_ROW_PAIRS = 145
 
 # Placement density
 export LANE_PLACE_DENSITY = 0.62
@@ -68,7 +68,7 @@ $(LANE_BUILD)/$(1).odb: $(LANE_BUILD)/stamps/$(1)
 endef
 
 $(eval $(call lane_stage,2_1_scan,flow/scripts/lane_scan.tcl,$(LANE_BUILD)/1_synth.odb,))
-$(eval $(call lane_stage,2_2_floorplan,flow/scripts/lane_floorplan.tcl,$(LANE_BUILD)/2_1_scan.odb,$(LANE_UTILIZATION)))
+$(eval $(call lane_stage,2_2_floorplan,flow/scripts/lane_floorplan.tcl,$(LANE_BUILD)/2_1_scan.odb,$(LANE_ROW_PAIRS)))
 $(eval $(call lane_stage,2_3_pins,flow/scripts/lane_pins.tcl,$(LANE_BUILD)/2_2_floorplan.odb,))
 $(eval $(call lane_stage,2_4_pdn,flow/scripts/lane_pdn.tcl,$(LANE_BUILD)/2_3_pins.odb,))
 $(eval $(call lane_stage,3_1_global_place,flow/scripts/lane_global_place.tcl,$(LANE_BUILD)/2_4_pdn.odb,$(LANE_PLACE_DENSITY)))

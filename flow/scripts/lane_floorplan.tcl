@@ -6,23 +6,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The width is fixed so that eight lanes and seven 10 um channels fit the top's 575 um, and the
-# height follows from the cell area measured after scan insertion. 62.208 um is a whole number of
-# sites and of the M3 to M7 track pitches.
+# The width is a whole number of sites and of the M1 to M5 track pitches, and sets the die at three
+# times as wide as tall. The core is a whole number of row pairs, chosen so that the routed lane
+# lands between 54% and 56% utilization.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set utilization $::env(LANE_UTILIZATION)
-set die_width 62.208
+set die_width 54.864
 set margin 1.08
 set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {ceil($cell_area / $utilization / $core_width / 0.54) * 0.54}] ;# whole pairs of rows
+set core_height [expr {$::env(LANE_ROW_PAIRS) * 0.54}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Cell area %.1f um2 at %.0f%% utilization: die %.3f x %.3f um" \
-  $cell_area [expr {100 * $utilization}] $die_width $die_height]
+puts [format "Cell area %.1f um2 after scan, %.1f%% of a %.3f x %.3f um core: die %.3f x %.3f um" \
+  $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}] $core_width $core_height \
+  $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

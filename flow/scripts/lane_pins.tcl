@@ -46,8 +46,19 @@ set phy_pins [lsort -integer -index 0 [lsort -integer -index 1 $phy_pins]]
 place_pin_row [lmap pin $phy_pins {lindex $pin 2}] 0.5 [expr {$die_width - 0.5}] 0
 
 # TOP EDGE
-# ck_phy sits in the middle, under the top's clock tap. The map bus takes the left half, toward the
-# map control, and the remaining controls, configuration and scan ports the right half.
+# Every top-edge pin lies left of the halo of the map above the lane, under the map control, since
+# the gap between lane and map holds no rows. The map stands at the right of the lane's column with
+# its origin on the 0.432 um grid, as the top's floorplan places it. The map bus comes first,
+# toward the map control's left side, then ck_phy and the remaining controls, configuration and
+# scan ports.
+set map_lef [open $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef]
+regexp {SIZE\s+([\d.]+)\s+BY} [read $map_lef] -> map_width
+close $map_lef
+set map_halo 2.0
+set map_x [expr {floor(($die_width - $map_width) / 0.432 + 1e-6) * 0.432}]
+set pin_right [expr {$map_x - $map_halo - 0.5}]
+puts [format "Top-edge pins from 0.500 to %.3f um, left of the map halo at %.3f um" $pin_right [expr {$map_x - $map_halo}]]
+
 set map_pins {}
 set control_pins {}
 foreach bterm [$block getBTerms] {
@@ -61,10 +72,12 @@ foreach bterm [$block getBTerms] {
     lappend control_pins $name
   }
 }
-set middle [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name ck_phy -layer M5 -location [list $middle [expr {$die_height - 0.048}]] -pin_size {0.024 0.096} \
+set step [expr {($pin_right - 0.5) / ([llength $map_pins] + [llength $control_pins] + 1)}]
+set clock_left [expr {0.5 + [llength $map_pins] * $step}]
+set clock_x [expr {0.012 + round(($clock_left + 0.5 * $step - 0.012) / 0.048) * 0.048}]
+place_pin_row [lsort -dictionary $map_pins] 0.5 $clock_left $die_height
+place_pin -pin_name ck_phy -layer M5 -location [list $clock_x [expr {$die_height - 0.048}]] -pin_size {0.024 0.096} \
   -force_to_die_boundary
-place_pin_row [lsort -dictionary $map_pins] 0.5 [expr {$middle - 0.5}] $die_height
-place_pin_row [lsort -dictionary $control_pins] [expr {$middle + 0.5}] [expr {$die_width - 0.5}] $die_height
+place_pin_row [lsort -dictionary $control_pins] [expr {$clock_left + $step}] $pin_right $die_height
 
 write_db $build/2_3_pins.odb

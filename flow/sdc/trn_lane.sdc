@@ -59,10 +59,19 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # PHY INTERFACE
+# In the flow the receive inputs get the lane's share of the block's 60 ps hold budget, which
+# counts from the block's mean arrival over the whole tree. The share is derived in the
+# specification's port budgets section, at each corner.
+if {$lane_mode eq "flow"} {
+  set rx_corner [expr {[info exists ::env(LANE_CORNER)] ? $::env(LANE_CORNER) : "slow"}]
+  set rx_min [dict get {slow 25 fast 32} $rx_corner]
+} else {
+  set rx_min 60
+}
 set at_phy [at_mean_arrival ck_phy]
 set at_quarter [at_mean_arrival ck_quarter]
 set_input_delay {*}$at_phy -max 380 [get_ports phy_rx_data*]
-set_input_delay {*}$at_phy -min 60 [get_ports phy_rx_data*]
+set_input_delay {*}$at_phy -min $rx_min [get_ports phy_rx_data*]
 set_output_delay {*}$at_phy -max 425 [get_ports phy_cmd*]
 set_output_delay {*}$at_phy -min 0 [get_ports phy_cmd*]
 set_output_delay {*}$at_quarter -max 1500 [get_ports phy_code*]
