@@ -86,6 +86,41 @@ foreach inst [$block getInsts] {
 }
 puts "Macros: $macros"
 
+# PARTITION PINS UNDER MACROS
+# A partition's top-edge pins must lie clear of the halo of every macro that stands within 10 um
+# above the partition, since the gap between them holds no rows for the logic that the pins meet. Where the rows are cut around
+# a macro instead of the macro holding a halo, the cut is the halo.
+set row_halo [expr {[info exists ::env(CHECK_ROW_HALO)] ? $::env(CHECK_ROW_HALO) : 0}]
+set partition_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [llength [$master getMTerms]] < 2 || [string match fakeram* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [$iterm getBBox]
+    if {[$iterm getSigType] in {POWER GROUND} || [$pin yMax] != [$box yMax]} {
+      continue
+    }
+    incr partition_pins
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![[$other getMaster] isBlock]} {
+        continue
+      }
+      set above [$other getBBox]
+      set halo [$other getHalo]
+      set margin [expr {$halo eq "NULL" ? round($row_halo * $dbu) : [$halo xMin]}]
+      if {[$above yMin] >= [$box yMax] && [$above yMin] - [$box yMax] < 10 * $dbu &&
+          [$pin xMax] > [$above xMin] - $margin &&
+          [$pin xMin] < [$above xMax] + $margin} {
+        fail "pin [$inst getName]/[[$iterm getMTerm] getName]: under the halo of [$other getName]"
+      }
+    }
+  }
+}
+puts "Partition top-edge pins: $partition_pins"
+
 # PINS
 # PHY pins lie on the bottom edge in the PHY's order, channel by channel, DQ-major: each DQ's 40
 # receive bits, then its 22 code bits, with a channel's 8 command pins between DQ 3 and DQ 4.

@@ -65,8 +65,6 @@ foreach inst [$block getInsts] {
     dict set lanes $channel $inst
   }
 }
-set map_master [[ord::get_db] findMaster fakeram_256x128]
-set map_width [microns [$map_master getWidth]]
 
 # PHY PORTS
 # Every PHY port sits exactly on the lane pin that it feeds, same layer and same shape, so the top
@@ -115,16 +113,18 @@ place_group {phy_sync ck_phy phase_quarter} $channel_middle bottom
 
 # TOP EDGE
 # Each channel's controller handshake and lane scan ports sit above the left part of its column,
-# next to its slot scheduler. The register port, clocks, resets and test controls sit in the middle.
+# next to its slot scheduler, and end just left of its map's halo. The register port, clocks,
+# resets and test controls sit in the middle.
 set taken {}
 dict for {channel lane} $lanes {
-  set left [microns [[$lane getBBox] xMin]]
-  set right [microns [[$lane getBBox] xMax]]
+  set map_left [microns [[[$block findInst u_map_$channel.u_sram] getBBox] xMin]]
   set names [list ctl_slot_valid\[$channel\] ctl_slot_ready\[$channel\] ctl_refresh\[$channel\]]
   for {set bit [expr {4 * $channel}]} {$bit < 4 * $channel + 4} {incr bit} {
     lappend names scan_in\[$bit\] scan_out\[$bit\]
   }
-  lappend taken [place_group $names [expr {($left + $right - $map_width) / 2}] top]
+  set width [expr {0.384 * ([llength $names] - 1)}]
+  dict set spans $channel [place_group $names [expr {$map_left - 2.5 - $width / 2}] top]
+  lappend taken [dict get $spans $channel]
 }
 
 set middle_names {rst_phy_n rst_reg_n test_mode scan_en}
@@ -137,7 +137,12 @@ set middle_names [concat $middle_names \
   ck_reg \
   [port_names reg_wdata*] \
   [port_names reg_rdata*]]
-lappend taken [place_group $middle_names $channel_middle top]
+# The group lies over the slot between maps 3 and 4, left of channel 4's own group, so that no port
+# lies over a map, where only M5 and above are free and the first global route of this outline
+# overflowed.
+set slot_left [expr {[microns [[[$block findInst u_map_3.u_sram] getBBox] xMax]] + 2.0}]
+set channel_4_left [lindex [dict get $spans 4] 0]
+lappend taken [place_group $middle_names [expr {($slot_left + $channel_4_left) / 2}] top]
 
 foreach span [lsort -real -index 0 $taken] {
   if {[info exists previous] && [lindex $span 0] <= [lindex $previous 1]} {

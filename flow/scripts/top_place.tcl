@@ -25,6 +25,16 @@ stitch_scan_chains 32 3 $build/reports/scan_chains.txt !ck_reg_root
 stitch_scan_chains 35 1 $build/reports/scan_chains.txt ck_reg_root
 remove_unloaded_cells
 
+# CONFIGURATION BROADCAST
+source flow/scripts/top_cfg_tree.tcl
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane_(\d)$} [$inst getName] -> channel]} {
+    dict set lanes $channel $inst
+  }
+}
+plan_broadcast_tree $lanes
+
 # PORT BUFFERS
 # Every port of the top's own logic gets a buffer next to its pin. The PHY ports sit on the lane
 # pins, which the lanes buffer themselves, so their nets are held out.
