@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
+.DELETE_ON_ERROR:
 CI_OUT := build/ci
 
 include flow/lane.mk

@@ -1,5 +1,5 @@
 set build $::env(TOP_BUILD)
-set input_db $build/cts/4_0_tree.odb
+set input_db $build/cts/4_0_slew.odb
 set corners {fast}
 source flow/scripts/top_cts_open.tcl
 

@@ -1,0 +1,122 @@
+# CLOCK PIN SLEW AT TT
+# The kit limits clock slew to 60 ps at TT. In repair the session splits each leaf whose worst clock
+# pin reads above the target; in check it fails above the limit. The target leaves 10 ps for the
+# difference between placement estimates and extraction.
+set input_db $::env(CLOCK_SLEW_INPUT)
+set corners {typical}
+set corner typical
+source flow/scripts/top_cts_open.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/trn_top.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SLEW_SPEF)]} {
+  read_spef $::env(SLEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set limit 60.0
+set target 50.0
+
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc clock_leaves {} {
+  set leaves {}
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet u_lane_*/ck_phy] \
+    [get_pins -quiet u_map_*.u_sram/clk] [get_pins -quiet u_table.u_sram/clk]]
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    set name [get_full_name $net]
+    if {![dict exists $leaves $name] || [lindex [dict get $leaves $name] 0] < $slew} {
+      dict set leaves $name [list $slew [get_full_name $pin]]
+    }
+  }
+  return $leaves
+}
+
+set leaves [clock_leaves]
+set worst {0.0 none none}
+dict for {net entry} $leaves {
+  if {[lindex $entry 0] > [lindex $worst 0]} {
+    set worst [list {*}$entry $net]
+  }
+}
+puts [format "Clock pin slew at TT: worst %.1f ps at %s on %s, %d clock nets" \
+  [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [dict size $leaves]]
+
+if {$::env(CLOCK_SLEW_ACTION) eq "repair"} {
+  # A leaf over the target is split: a copy of its buffer, on the same input, takes the sinks on
+  # the far side of the sinks' median, and each buffer moves to the middle of its own half. The
+  # slow leaves are long wires, which a larger driver does not mend. Trunk buffers are FIRM and
+  # are only reported.
+  set block [ord::get_db_block]
+  set split 0
+  set round $::env(CLOCK_SLEW_PASS)
+  dict for {net entry} $leaves {
+    if {[lindex $entry 0] <= $target} {
+      continue
+    }
+    set sta_net [get_nets $net]
+    set driver_pin [get_pins -of_objects $sta_net -filter "direction == output"]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set sinks {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend sinks [list $x $y $pin]
+    }
+    if {[llength $driver_pin] != 1 || [$driver getPlacementStatus] eq "FIRM" || [llength $sinks] < 2 ||
+        ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      puts [format "Clock net %s: %.1f ps at %s, left as it is" $net {*}[lrange $entry 0 1]]
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set copy_name [$driver getName]_split$round
+    set copy_net ${net}_split$round
+    set input_pin [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+    make_instance $copy_name [get_lib_cells */[[$driver getMaster] getName]]
+    set copy_net [make_net $copy_net]
+    connect_pin [get_nets -of_objects $input_pin] $copy_name/A
+    connect_pin $copy_net $copy_name/Y
+    foreach sink $far {
+      disconnect_pin $sta_net [lindex $sink 2]
+      connect_pin $copy_net [lindex $sink 2]
+    }
+    set copy [$block findInst $copy_name]
+    foreach inst [list $driver $copy] group [list $near $far] {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "Clock net %s: %.1f ps at %s, split into %d and %d sinks" $net {*}[lrange $entry 0 1] \
+      [llength $near] [llength $far]]
+    incr split
+  }
+  detailed_placement
+  global_connect
+  puts "Clock leaves split: $split"
+  write_db $::env(CLOCK_SLEW_OUTPUT)
+} else {
+  set file [open $::env(CLOCK_SLEW_REPORT) w]
+  puts $file [format "clock pin slew at TT, worst %.1f ps at %s (limit %.0f ps)" [lindex $worst 0] [lindex $worst 1] $limit]
+  close $file
+  if {[lindex $worst 0] > $limit} {
+    error [format "clock pin slew at TT %.1f ps at %s, above the %.0f ps limit" [lindex $worst 0] [lindex $worst 1] $limit]
+  }
+}
