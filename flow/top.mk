@@ -79,7 +79,7 @@ endef
 $(eval $(call top_stage,2_1_floorplan,flow/scripts/top_floorplan.tcl,$(TOP_BUILD)/synth/trn_top.v,))
 $(eval $(call top_stage,2_2_pins,flow/scripts/top_pins.tcl,$(TOP_BUILD)/2_1_floorplan.odb,))
 $(eval $(call top_stage,2_3_pdn,flow/scripts/top_pdn.tcl,$(TOP_BUILD)/2_2_pins.odb,))
-$(eval $(call top_stage,3_1_place,flow/scripts/top_place.tcl,$(TOP_BUILD)/2_3_pdn.odb,$(TOP_PLACE_DENSITY)))
+$(eval $(call top_stage,3_1_place,flow/scripts/top_place.tcl,$(TOP_BUILD)/2_3_pdn.odb flow/scripts/top_cfg_tree.tcl,$(TOP_PLACE_DENSITY)))
 
 # CLOCK TREE
 # The lanes' own insertion, pin to register, at the slow corner, which the top's roots are delayed
@@ -87,7 +87,7 @@ $(eval $(call top_stage,3_1_place,flow/scripts/top_place.tcl,$(TOP_BUILD)/2_3_pd
 # tree do not, and the top then adds 225 ps at the lane pins.
 TOP_LANE_CLOCK_LATENCY ?= $(or $(shell cat $(TOP_LANE_VIEWS)/trn_lane_insertion_slow.txt 2>/dev/null),225)
 TOP_CTS_OPENROAD = TOP_LANE_CLOCK_LATENCY=$(TOP_LANE_CLOCK_LATENCY) $(TOP_OPENROAD)
-TOP_CTS_SCRIPTS = flow/scripts/top_cts.tcl flow/scripts/top_cts_open.tcl flow/scripts/top_cts_hold.tcl \
+TOP_CTS_SCRIPTS = flow/scripts/top_cts.tcl flow/scripts/top_cts_open.tcl flow/scripts/top_cts_hold.tcl flow/scripts/top_clock_slew.tcl \
                   flow/scripts/top_cts_setup.tcl flow/scripts/top_cts_report.tcl flow/scripts/scan_reorder.tcl
 
 # Each corner has sessions of its own: the tree is built and balanced at the slow corner, hold is
@@ -99,60 +99,131 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	rm -f $(TOP_BUILD)/reports/cts_clocks.txt
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/scripts/top_cts.tcl
+	CLOCK_SLEW_ACTION=repair CLOCK_SLEW_PASS=1 CLOCK_SLEW_INPUT=$(TOP_BUILD)/cts/4_0_tree.odb \
+	  CLOCK_SLEW_OUTPUT=$(TOP_BUILD)/cts/4_0_slew_1.odb \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_1.log flow/scripts/top_clock_slew.tcl
+	CLOCK_SLEW_ACTION=repair CLOCK_SLEW_PASS=2 CLOCK_SLEW_INPUT=$(TOP_BUILD)/cts/4_0_slew_1.odb \
+	  CLOCK_SLEW_OUTPUT=$(TOP_BUILD)/cts/4_0_slew.odb \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_2.log flow/scripts/top_clock_slew.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_hold.log flow/scripts/top_cts_hold.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_setup.log flow/scripts/top_cts_setup.tcl
 	for corner in slow fast; do \
 	  REPORT_CORNER=$$corner $(TOP_CTS_OPENROAD) \
 	    -log $(TOP_BUILD)/logs/4_1_cts_report_$$corner.log flow/scripts/top_cts_report.tcl || exit 1; \
 	done
+	CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$@ CLOCK_SLEW_REPORT=$(TOP_BUILD)/reports/clock_slew_cts.txt \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_check.log flow/scripts/top_clock_slew.tcl
+	cat $(TOP_BUILD)/reports/clock_slew_cts.txt >> $(TOP_BUILD)/reports/cts_clocks.txt
 
-# ROUTING AND FINAL FILES
-# The stage scripts are the lane's, each session at one corner.
+# ROUTING
+# Each session loads one corner and one mode's constraints: the flow's own, with test_mode free, and
+# the flow's shift, in which ck_phy also clocks the register port. The first session routes and
+# repairs slew, setup and hold at the slow corner; the others repair hold, each while the setup of
+# its own constraints is kept.
 TOP_POST_CTS = flow/scripts/top_open_corners.tcl flow/scripts/top_cts_open.tcl flow/scripts/stage_report.tcl
-$(eval $(call top_stage,5_1_groute_slow,flow/scripts/groute.tcl,$(TOP_BUILD)/4_1_cts.odb $(TOP_POST_CTS),slow))
-$(eval $(call top_stage,5_2_groute_fast,flow/scripts/groute.tcl,$(TOP_BUILD)/5_1_groute_slow.odb $(TOP_POST_CTS),fast))
-$(eval $(call top_stage,5_3_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/5_2_groute_fast.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
-$(eval $(call top_stage,6_1_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/5_3_droute.odb $(TOP_POST_CTS),slow))
+TOP_GROUTE = flow/scripts/top_checks.tcl $(TOP_POST_CTS)
+$(eval $(call top_stage,5_1_groute_slow,flow/scripts/top_groute.tcl,$(TOP_BUILD)/4_1_cts.odb $(TOP_GROUTE),slow flow))
+$(eval $(call top_stage,5_2_groute_fast,flow/scripts/top_groute.tcl,$(TOP_BUILD)/5_1_groute_slow.odb $(TOP_GROUTE),fast flow))
+$(eval $(call top_stage,5_3_groute_shift_fast,flow/scripts/top_groute.tcl,$(TOP_BUILD)/5_2_groute_fast.odb $(TOP_GROUTE),fast flow_shift))
+$(eval $(call top_stage,5_4_groute_shift_slow,flow/scripts/top_groute.tcl,$(TOP_BUILD)/5_3_groute_shift_fast.odb $(TOP_GROUTE),slow flow_shift))
+$(eval $(call top_stage,5_5_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/5_4_groute_shift_slow.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
+$(eval $(call top_stage,6_1_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/5_5_droute.odb $(TOP_POST_CTS),slow))
 
-# ECO
-# The routed top is mended as sign-off's first run of it asked. The plan session counts, in shift at
-# the fast corner, the buffers that each hold endpoint listed by sign-off needs; the list is
-# generated into flow/eco by scripts/eco_hold_targets.py. The routing session, in func at the slow
-# corner, repairs slew and puts in the planned buffers inside one incremental global route, so that
-# only the nets that they change are routed again; the detailed route and finish stages follow.
+$(TOP_BUILD)/5_1_groute_slow.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/5_1_groute_slow.odb: export TOP_MODE = flow
+$(TOP_BUILD)/5_1_groute_slow.odb: export TOP_ROUTE = 1
+$(TOP_BUILD)/5_1_groute_slow.odb: export STAGE_INPUT = $(TOP_BUILD)/4_1_cts.odb
+$(TOP_BUILD)/5_2_groute_fast.odb: export TOP_CORNER = fast
+$(TOP_BUILD)/5_2_groute_fast.odb: export TOP_MODE = flow
+$(TOP_BUILD)/5_2_groute_fast.odb: export TOP_ROUTE = 0
+$(TOP_BUILD)/5_2_groute_fast.odb: export STAGE_INPUT = $(TOP_BUILD)/5_1_groute_slow.odb
+$(TOP_BUILD)/5_3_groute_shift_fast.odb: export TOP_CORNER = fast
+$(TOP_BUILD)/5_3_groute_shift_fast.odb: export TOP_MODE = flow_shift
+$(TOP_BUILD)/5_3_groute_shift_fast.odb: export TOP_ROUTE = 0
+$(TOP_BUILD)/5_3_groute_shift_fast.odb: export STAGE_INPUT = $(TOP_BUILD)/5_2_groute_fast.odb
+$(TOP_BUILD)/5_4_groute_shift_slow.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/5_4_groute_shift_slow.odb: export TOP_MODE = flow_shift
+$(TOP_BUILD)/5_4_groute_shift_slow.odb: export TOP_ROUTE = 0
+$(TOP_BUILD)/5_4_groute_shift_slow.odb: export STAGE_INPUT = $(TOP_BUILD)/5_3_groute_shift_fast.odb
+$(TOP_BUILD)/5_5_droute.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/5_5_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/5_4_groute_shift_slow.odb
+$(TOP_BUILD)/6_1_finish.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/5_5_droute.odb
+
+# ECO ON THE ROUTED TOP
+# The last hold misses are mended on the routed database with the flow's own extraction. A plan
+# session for each mode and corner counts the buffers ahead of each endpoint under the margin; the
+# routing session repairs slew and puts in, for each pin, the largest count inside one incremental
+# global route, so that only the nets that change are routed again. Detailed route and finish
+# follow, and the check sessions judge every mode and corner on the new extraction.
 TOP_ECO_COMMON = flow/scripts/eco_procs.tcl $(TOP_POST_CTS)
-$(eval $(call top_stage,6_2_eco_hold,flow/scripts/top_eco_hold.tcl,$(TOP_BUILD)/6_1_finish.odb $(TOP_ECO_COMMON) flow/eco/trn_top_hold_targets.txt,fast 5))
-$(eval $(call top_stage,6_3_eco_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_2_eco_hold.odb $(TOP_ECO_COMMON),slow))
+TOP_ECO_SESSIONS = flow_fast flow_slow flow_shift_fast flow_shift_slow
+TOP_ECO_MARGIN = 5
+
+$(TOP_BUILD)/stamps/6_2_eco_plan: $(TOP_BUILD)/6_1_finish.odb flow/scripts/top_eco_hold.tcl $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
+	$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
+
+$(TOP_BUILD)/eco/plans.txt: $(TOP_BUILD)/stamps/6_2_eco_plan
+	@mkdir -p $(TOP_BUILD)/eco $(TOP_BUILD)/logs
+	rm -f $@ $(TOP_BUILD)/eco/plan_*
+	for session in $(TOP_ECO_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session##*_}; \
+	  ECO_MODE=$$mode TOP_CORNER=$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/6_1_finish.odb \
+	    STAGE_OPEN=flow/scripts/top_open_corners.tcl \
+	    ECO_SPEF=$(TOP_BUILD)/6_1_finish.spef ECO_PLAN=$(TOP_BUILD)/eco/plan_$$session \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_2_eco_plan_$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
+	done
+	cat $(foreach session,$(TOP_ECO_SESSIONS),$(TOP_BUILD)/eco/plan_$(session)) > $@
+
+$(eval $(call top_stage,6_3_eco_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_1_finish.odb $(TOP_BUILD)/eco/plans.txt $(TOP_ECO_COMMON),slow))
 $(eval $(call top_stage,6_4_eco_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/6_3_eco_groute.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
 $(eval $(call top_stage,6_5_eco_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/6_4_eco_droute.odb $(TOP_POST_CTS),slow))
 
-$(TOP_BUILD)/6_2_eco_hold.odb: export TOP_CORNER = fast
-$(TOP_BUILD)/6_2_eco_hold.odb: export STAGE_INPUT = $(TOP_BUILD)/6_1_finish.odb
-$(TOP_BUILD)/6_2_eco_hold.odb: export ECO_TARGETS = flow/eco/trn_top_hold_targets.txt
-$(TOP_BUILD)/6_2_eco_hold.odb: export ECO_MARGIN = 5
 $(TOP_BUILD)/6_3_eco_groute.odb: export TOP_CORNER = slow
 $(TOP_BUILD)/6_3_eco_groute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_1_finish.odb
+$(TOP_BUILD)/6_3_eco_groute.odb: export ECO_PLANS = $(TOP_BUILD)/eco/plans.txt
+$(TOP_BUILD)/6_3_eco_groute.odb: export ECO_SNAPSHOT = $(TOP_BUILD)/eco/snapshot.txt
 $(TOP_BUILD)/6_4_eco_droute.odb: export TOP_CORNER = slow
 $(TOP_BUILD)/6_4_eco_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_3_eco_groute.odb
 $(TOP_BUILD)/6_5_eco_finish.odb: export TOP_CORNER = slow
 $(TOP_BUILD)/6_5_eco_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_4_eco_droute.odb
-$(TOP_BUILD)/%.odb: export ECO_SNAPSHOT = $(TOP_BUILD)/eco_snapshot.txt
-$(TOP_BUILD)/%.odb: export ECO_PLAN = $(TOP_BUILD)/eco_hold_plan.txt
 
-$(TOP_BUILD)/5_1_groute_slow.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/5_1_groute_slow.odb: export STAGE_INPUT = $(TOP_BUILD)/4_1_cts.odb
-$(TOP_BUILD)/5_2_groute_fast.odb: export TOP_CORNER = fast
-$(TOP_BUILD)/5_2_groute_fast.odb: export STAGE_INPUT = $(TOP_BUILD)/5_1_groute_slow.odb
-$(TOP_BUILD)/5_3_droute.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/5_3_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/5_2_groute_fast.odb
-$(TOP_BUILD)/6_1_finish.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/5_3_droute.odb
+# SLOT BETWEEN MAPS 3 AND 4
+# Map control 4, the contour search, the table, the register port and the retrain scheduler share
+# the slot. Its cell density after placement and its track use after the first global route are
+# reported apart.
+$(TOP_BUILD)/reports/slot_place.txt: $(TOP_BUILD)/3_1_place.odb scripts/slot_congestion.tcl
+	SLOT_DB=$< SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_place.log scripts/slot_congestion.tcl
+
+$(TOP_BUILD)/reports/slot_groute.txt: $(TOP_BUILD)/5_1_groute_slow.odb scripts/slot_congestion.tcl
+	SLOT_DB=$< SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_groute.log scripts/slot_congestion.tcl
+
+# FINAL CHECK
+# Setup and hold in both modes at both corners, slew and capacitance at the slow corner, and clock
+# pin slew at TT, all on the final extraction. The check fails the build.
+TOP_CHECK_SESSIONS = flow_slow flow_fast flow_shift_slow flow_shift_fast
+$(TOP_BUILD)/reports/final_check.txt: $(TOP_BUILD)/6_5_eco_finish.odb flow/scripts/top_final_check.tcl flow/scripts/top_checks.tcl \
+                                      flow/scripts/top_clock_slew.tcl
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	rm -f $@
+	for session in $(TOP_CHECK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session##*_}; \
+	  CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$< CHECK_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
+	    CHECK_REPORT=$(TOP_BUILD)/reports/final_check_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
+	    STAGE_CLOCKS='ck_phy ck_half ck_quarter ck_reg' \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final_check_$$session.log flow/scripts/top_final_check.tcl || exit 1; \
+	done
+	CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$< SLEW_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
+	  CLOCK_SLEW_REPORT=$(TOP_BUILD)/reports/final_check_clock_slew.txt \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final_check_clock_slew.log flow/scripts/top_clock_slew.tcl
+	cat $(TOP_BUILD)/reports/final_check_*.txt > $@
+
 $(TOP_BUILD)/%.odb: export STAGE_OPEN = flow/scripts/top_open_corners.tcl
 $(TOP_BUILD)/%.odb: export STAGE_OUTPUT = $@
 $(TOP_BUILD)/%.odb: export STAGE_REPORTS = $(TOP_BUILD)/reports
 $(TOP_BUILD)/%.odb: export STAGE_CLOCKS = ck_phy ck_half ck_quarter ck_reg
 $(TOP_BUILD)/%.odb: export STAGE_LAYERS = M2-M7
-$(TOP_BUILD)/%.odb: export STAGE_FINAL = $(TOP_BUILD)/final
+$(TOP_BUILD)/%.odb: export STAGE_FINAL = $(basename $@)
 
 # The middle of the band, where the search engine reads all eight maps, kept about 90 overflows
 # after three rounds of rip-up, and each later round took minutes. Global route stops after ten
@@ -168,7 +239,9 @@ $(TOP_BUILD)/%.odb: export STAGE_PRE_ROUTE = flow/scripts/top_trunk_rule.tcl
 TOP_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
                $(abspath $(TOP_LANE_VIEWS)/trn_lane.lef)
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_5_eco_finish.odb
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_5_eco_finish.odb $(TOP_BUILD)/reports/final_check.txt \
+                        $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
+	for kind in def v spef; do cp $(TOP_BUILD)/6_5_eco_finish.$$kind $(TOP_BUILD)/final.$$kind; done
 	cp $< $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds
@@ -191,6 +264,25 @@ top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 
 top-place: $(TOP_BUILD)/3_1_place.odb
 	@cat $(TOP_BUILD)/reports/place_timing.txt
+	$(call top_check_floorplan,$<)
+
+# The floorplan check at the top: macros in N or FS, PHY ports in the PHY's order, scan chains
+# through the lanes, and every lane top-edge pin clear of the halo that the rows leave around each
+# map. The bad case moves map 0 over its lane's pins.
+top_check_floorplan = CHECK_DB=$(1) CHECK_LIMITS=signoff/trn_top.limits.toml CHECK_UTILIZATION=0.60 \
+                      CHECK_BOTTOM_PORTS='phy_* ck_phy phy_sync phase_quarter' CHECK_HALO=0 CHECK_ROW_HALO=2 \
+                      CHECK_MAX_ROUTING_LAYER=M7 openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+.PHONY: top-floorplan-bad
+top-floorplan-bad: $(TOP_BUILD)/3_1_place.odb
+	@mkdir -p $(TOP_BUILD)/floorplan_bad
+	BAD_INPUT=$< BAD_OUTPUT=$(TOP_BUILD)/floorplan_bad/bad.odb openroad -exit -no_init -threads 1 tests/floorplan_bad/move_map.tcl
+	@if $(call top_check_floorplan,$(TOP_BUILD)/floorplan_bad/bad.odb) > $(TOP_BUILD)/floorplan_bad/check.log 2>&1; then \
+	  echo "The floorplan check passed map 0 over its lane's pins"; exit 1; fi
+	@grep -q "^FAIL pin u_lane_0/.*: under the halo of u_map_0.u_sram" $(TOP_BUILD)/floorplan_bad/check.log || \
+	  { echo "The floorplan check missed the lane pins under map 0"; exit 1; }
+	@grep -c "^FAIL pin u_lane_0/" $(TOP_BUILD)/floorplan_bad/check.log
+	@echo "The floorplan check rejected map 0 over its lane's pins as expected"
 
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 	@cat $(TOP_BUILD)/reports/cts_clocks.txt

@@ -1,15 +1,12 @@
 # ECO ROUTING SESSION
-# In func at the slow corner, on the routed top. Inside one incremental global route it repairs
-# slew and capacitance with margin, puts in the hold buffers that the plan session counted
-# (ECO_PLAN), legalizes only the added and resized cells, and takes out the wires of every net
-# whose terminals changed or that reaches a changed cell. The global router then routes those
-# nets and the new ones, and the detailed route stage routes them with the rest in place.
-#
-# Sign-off's first run of the routed top read slew over the limit on the configuration bus, which
-# the top broadcasts to all eight lanes, where the flow's estimates had met it; wires are estimated
-# from placement here too, so slew gets 30% of margin, since extraction read up to 18% over.
+# In the flow's constraints at the slow corner, on the routed top. Inside one incremental global
+# route it repairs slew and capacitance with margin, puts in the hold buffers that the plan sessions
+# counted (ECO_PLANS), legalizes only the added and resized cells, and takes out the wires of every
+# net whose terminals changed or that reaches a changed cell. The global router then routes those
+# nets and the new ones, and the detailed route stage routes them with the rest in place. Wires are
+# estimated from placement here, so slew gets 30% of margin, since extraction read up to 18% over.
 set input_db $::env(STAGE_INPUT)
-set ::top_mode func
+set ::top_mode flow
 source $::env(STAGE_OPEN)
 source flow/scripts/eco_procs.tcl
 
@@ -26,10 +23,18 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 
 # HOLD PLAN
-set plan [open $::env(ECO_PLAN) r]
-set count 0
+# Each pin takes the largest count that a plan session gave it.
+set counts [dict create]
+set plan [open $::env(ECO_PLANS) r]
 while {[gets $plan line] >= 0} {
   lassign [split $line \t] name buffers
+  if {![dict exists $counts $name] || [dict get $counts $name] < $buffers} {
+    dict set counts $name $buffers
+  }
+}
+close $plan
+set count 0
+dict for {name buffers} $counts {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "ECO plan names $name, which is not a pin of the design"
@@ -40,8 +45,7 @@ while {[gets $plan line] >= 0} {
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   }
 }
-close $plan
-puts "ECO: $count hold buffers put in"
+puts "ECO: $count hold buffers put in at [dict size $counts] pins"
 
 eco_legalize $masters_before
 global_connect

@@ -3,10 +3,12 @@ source /opt/signoff/sdc.tcl
 # MODE
 # The flow reads this file as it stands, with test_mode and scan_en free, so that every register is
 # timed and repaired in both modes. The sign-off mode files set top_mode to func or shift first.
+# The flow's shift sessions set flow_shift, which times shift with test_mode free, because OpenSTA
+# passes no clock edge through a clock gate whose SE is held at 1.
 if {![info exists top_mode]} {
   set top_mode flow
 }
-set divided [expr {$top_mode ne "shift"}]
+set divided [expr {$top_mode ni {shift flow_shift}}]
 
 # TEST CONTROLS
 if {$top_mode eq "func"} {
@@ -16,6 +18,8 @@ if {$top_mode eq "func"} {
 } elseif {$top_mode eq "shift"} {
   # Shift mode: divider gates are forced open and ck_phy also clocks the register port.
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$top_mode eq "flow_shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -47,12 +51,13 @@ if {$divided} {
 # In shift the register clock mux selects ck_phy, and ck_reg reaches no register.
 create_clock -name ck_reg -period 10000.0 [get_ports ck_reg]
 
-if {$top_mode eq "flow"} {
-  # With test_mode free, the register clock mux passes ck_phy into the register port as well, and
-  # its crossings would be timed as synchronous paths. ck_phy is stopped at the mux output, so the
-  # flow times that domain on ck_reg as func does, and shift times it on ck_phy.
+if {$top_mode in {flow flow_shift}} {
+  # With test_mode free, the register clock mux passes both clocks into the register port. The flow
+  # stops ck_phy at the mux output and times that domain on ck_reg as func does; its shift sessions
+  # stop ck_reg there and time it on ck_phy as shift does.
   set register_clock_root [get_pins -of_objects [get_nets ck_reg_root] -filter "direction == output"]
-  set_sense -type clock -stop_propagation -clocks [get_clocks ck_phy] $register_clock_root
+  set stopped [expr {$top_mode eq "flow" ? "ck_phy" : "ck_reg"}]
+  set_sense -type clock -stop_propagation -clocks [get_clocks $stopped] $register_clock_root
 
   # The mux gates would also get inferred clock gating checks on test_mode, which a static select
   # can't meet on both edges of the two clocks. They are disabled on the cells of the mux.
@@ -124,6 +129,12 @@ set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$at_reg -max 5500 $register_inputs
 set_input_delay {*}$at_reg -min 0 $register_inputs
+if {$top_mode eq "flow_shift"} {
+  # In shift the flow repairs the register inputs against the block's budget, which counts from the
+  # mean of all nine levels, earlier than the top's own ck_phy registers. The share is derived in
+  # the specification's port budgets section.
+  set_input_delay {*}$at_reg -min -25 $register_inputs
+}
 set_output_delay {*}$at_reg -max 5500 $register_outputs
 set_output_delay {*}$at_reg -min 0 $register_outputs
 
@@ -158,7 +169,7 @@ set_false_path -hold -from $reset_ports
 set phy_half_period [expr {0.5 * $phy_period}]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
-if {$top_mode ne "shift"} {
+if {$divided} {
   set test_inputs [lsearch -all -inline -not -exact $test_inputs [get_ports {scan_in[35]}]]
   set test_outputs [lsearch -all -inline -not -exact $test_outputs [get_ports {scan_out[35]}]]
   set_input_delay {*}$at_reg -max 5000 [get_ports {scan_in[35]}]
