@@ -7,6 +7,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/timing_checks.mk
 include flow/sim_checks.mk
+include flow/handoff_pins.mk
 
 # FUNCTION
 # The bench, its rules and mutants, once for each level. Each run has its own report folder,

@@ -435,6 +435,94 @@ The PAM3 mapping, the pattern and the command encoding are given in the Plantain
 specification, section PHY model.
 
 
+Pin order
+=========
+
+The PHY ports lie on the bottom edge in the PHY's order, and each sits on the lane pin that it
+feeds. The other signal ports lie on the top edge, except ck_phy, phy_sync and phase_quarter.
+
+- Channels 0 to 7 follow each other from left to right, each over its own lane.
+- Within a channel, DQ 0 to 7 follow from left to right. Each DQ has its 40 receive bits and then
+  its 22 code bits, each group in ascending bit order. The eight command pins lie between DQ 3
+  and DQ 4, in the middle of the lane, also in ascending order.
+- The pins of a channel alternate between M3 and M5, starting with M3 at the left. Every group
+  has an even number of pins, so each group starts on M3.
+- ck_phy, phy_sync and phase_quarter lie in the channel between lanes 3 and 4.
+- On the top edge, ctl_slot_valid[c], ctl_slot_ready[c], ctl_refresh[c] and scan bits 4c to
+  4c + 3 lie over column c. phase_half, the register port, the resets, test_mode, scan_en and
+  scan bits 32 to 35 lie in the middle.
+
+The table gives the 504 pins of channel 0. Channel c has the same order with ``c*320``,
+``c*176`` and ``c*8`` added to the bit numbers of phy_rx_data, phy_code and phy_cmd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Pins from the left
+     - Ports, left to right
+     - Group
+   * - 0 to 39
+     - ``phy_rx_data[0]`` to ``phy_rx_data[39]``
+     - DQ 0 receive bits
+   * - 40 to 61
+     - ``phy_code[0]`` to ``phy_code[21]``
+     - DQ 0 codes
+   * - 62 to 101
+     - ``phy_rx_data[40]`` to ``phy_rx_data[79]``
+     - DQ 1 receive bits
+   * - 102 to 123
+     - ``phy_code[22]`` to ``phy_code[43]``
+     - DQ 1 codes
+   * - 124 to 163
+     - ``phy_rx_data[80]`` to ``phy_rx_data[119]``
+     - DQ 2 receive bits
+   * - 164 to 185
+     - ``phy_code[44]`` to ``phy_code[65]``
+     - DQ 2 codes
+   * - 186 to 225
+     - ``phy_rx_data[120]`` to ``phy_rx_data[159]``
+     - DQ 3 receive bits
+   * - 226 to 247
+     - ``phy_code[66]`` to ``phy_code[87]``
+     - DQ 3 codes
+   * - 248 to 255
+     - ``phy_cmd[0]`` to ``phy_cmd[7]``
+     - Command pins
+   * - 256 to 295
+     - ``phy_rx_data[160]`` to ``phy_rx_data[199]``
+     - DQ 4 receive bits
+   * - 296 to 317
+     - ``phy_code[88]`` to ``phy_code[109]``
+     - DQ 4 codes
+   * - 318 to 357
+     - ``phy_rx_data[200]`` to ``phy_rx_data[239]``
+     - DQ 5 receive bits
+   * - 358 to 379
+     - ``phy_code[110]`` to ``phy_code[131]``
+     - DQ 5 codes
+   * - 380 to 419
+     - ``phy_rx_data[240]`` to ``phy_rx_data[279]``
+     - DQ 6 receive bits
+   * - 420 to 441
+     - ``phy_code[132]`` to ``phy_code[153]``
+     - DQ 6 codes
+   * - 442 to 481
+     - ``phy_rx_data[280]`` to ``phy_rx_data[319]``
+     - DQ 7 receive bits
+   * - 482 to 503
+     - ``phy_code[154]`` to ``phy_code[175]``
+     - DQ 7 codes
+
+The pin-order file ``doc/trn_top_pins.csv`` lists every port of trn_top with its edge, layer,
+position and index along the edge. ``scripts/pin_order.py`` generates it from the top's final
+DEF (``make pin-order``). ``make pin-order-check`` generates it again from the current DEF and
+fails on any difference from the committed file. It also checks the edges, the PHY order and
+layers, the place of ck_phy, phy_sync and phase_quarter, and the column of each channel's
+top-edge ports. It does not check the place of the middle group or that each PHY port sits on
+its lane pin.
+
+
 Controller handshake
 ====================
 

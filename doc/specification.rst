@@ -925,8 +925,8 @@ Pin order
   top's PHY ports sit on the lanes' pins.
 - Within a channel, from left to right, each DQ 0 to 7 has its 40 receive bits
   (``phy_rx_data[dq*40 +: 40]`` in ascending order) followed by its 22 code bits
-  (``phy_code[dq*22 +: 22]`` in ascending order). The eight command bits follow DQ 7 in
-  ascending order.
+  (``phy_code[dq*22 +: 22]`` in ascending order). The eight command bits lie between DQ 3 and
+  DQ 4 in ascending order.
 - The pins alternate between M3 and M5, starting with M3 at the left, spread evenly over the
   lane's 62 µm and snapped to their layer's tracks.
 - ck_phy, phy_sync and phase_quarter lie in the channel between lanes 3 and 4.
