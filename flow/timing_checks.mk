@@ -155,3 +155,6 @@ timing-checks-bad:
 	$(call expect_failure,vt_mix,trn_lane: SLVT)
 	$(call expect_failure,lane_area,lane utilization)
 	$(call expect_failure,lane_area,u_lane_3 to u_lane_4: channel)
+	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR)/sparse LAYOUT_LANE_DB=$(BAD_DIR)/databases/trn_lane_sparse.odb \
+	  LAYOUT_TOP_DB=$(LAYOUT_TOP_DB) lane-area
+	$(call expect_failure,sparse/lane_area,lane utilization .* below 54%)

@@ -89,7 +89,10 @@ foreach {name counts} [list trn_lane $lane_counts "trn_top, own cells" $top_coun
 write_result $::env(LAYOUT_VT_OUT) $lines $failures
 
 # LANE UTILIZATION
-# Cells, taps and macros over the core, without fill and decap.
+# Cells, taps and macros over the core, without fill and decap. The routed lane must land in the
+# band that its core was sized for: above it the lane breaks the specification's limit, and below
+# it the die is larger than it needs to be.
+set utilization_floor 54.0
 set utilization_limit 56.0
 set cell_area 0.0
 foreach inst [$lane_block getInsts] {
@@ -104,10 +107,12 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 
 set failures {}
-set lines [list [format "Lane utilization %.1f%% of a %.3f x %.3f um core, limit %.0f%%" $utilization \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $utilization_limit]]
+set lines [list [format "Lane utilization %.1f%% of a %.3f x %.3f um core, band %.0f%% to %.0f%%" $utilization \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $utilization_floor $utilization_limit]]
 if {$utilization > $utilization_limit} {
   lappend failures [format "lane utilization %.1f%%, above %.0f%%" $utilization $utilization_limit]
+} elseif {$utilization < $utilization_floor} {
+  lappend failures [format "lane utilization %.1f%%, below %.0f%%" $utilization $utilization_floor]
 }
 
 # CHANNELS

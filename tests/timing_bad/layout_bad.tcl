@@ -38,3 +38,23 @@ lassign [$lane getLocation] x y
 $lane setLocation [expr {$x + 4 * [$block getDbUnitsPerMicron]}] $y
 $lane setPlacementStatus $status
 odb::write_db $top_db $out_dir/trn_top.odb
+
+# SPARSE LANE
+# Buffers are taken out of the lane until its cells fill five points less of the core.
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $::env(LAYOUT_LANE_DB)
+set block [[$lane_db getChip] getBlock]
+set core [$block getCoreArea]
+set removed 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  set removed [expr {$removed + double([$master getWidth]) * [$master getHeight]}]
+  if {$removed > 0.05 * [$core dx] * [$core dy]} {
+    break
+  }
+}
+odb::write_db $lane_db $out_dir/trn_lane_sparse.odb
