@@ -5,13 +5,10 @@ Plantain-TRN design review
 The plan was reviewed against the requirements before design work started. Each finding below
 was shown with a concrete case, and its fix is part of the Plantain-TRN specification and the
 Plantain-TRN interface document. A later change to the architecture gets the same review and
-adds rows here.
+adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline.
 
-The last column names the test or run that covers each finding. The testbench runs and the
-floorplan check in CI pass on the current design. On the routed design the crossing-arrival
-report passes at SS and FF, the lane's port registers lie within 9.1 ps of their mean in its
-sign-off run, and flat timing misses hold at SS by 6.8 ps in func and 8.1 ps in shift, on the
-PHY receive inputs and one register port input (run record Top sign-off and ECO).
+The last column names the test, check or make target that covers each finding. Their results
+are recorded in the run records and the README, not in this table.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +165,123 @@ PHY receive inputs and one register port input (run record Top sign-off and ECO)
      - The lane raises its next slot_req only after the codes of the previous window have
        returned, or after an update has been applied.
      - test=workload, test=eye_shapes (map comparison against the reference model).
+   * - DR-20
+     - A lane sized for 56% routed utilization fails the 56% check. Hold buffers moved the
+       routed cell area by about 2% between runs (2,229 and 2,281 µm² in two routings of the old
+       outline), and at 140 row pairs the larger gives 57.3%.
+     - Serious
+     - The lane core is sized in whole row pairs, 145, so that the routed lane lands between
+       54% and 56%.
+     - Lane utilization check on the routed lane (``make timing-checks``). The die_area_um2 goal
+       of the top's sign-off.
+   * - DR-21
+     - The outline derivation put its minimum at the wrong width. At 54.864 µm and 56% the two
+       heights, lane plus band and a third of the die width, are 170.8 and 174.0 µm and do not
+       meet. They meet near 54.1 µm, where the grid's 54.432 µm would need the lane at 55.3% to
+       56.0%.
+     - Minor
+     - The derivation states that at 54.864 µm the 3 to 1 width sets the height.
+     - Plantain-TRN specification, section Floorplan.
+   * - DR-22
+     - The outline text called 0.432 µm a whole number of the track pitches, but it is not a
+       whole number of the M6 and M7 pitches (0.432 / 0.064 = 6.75). Nothing depends on it,
+       because M6 runs horizontally in the lane and M7 is the top's.
+     - Minor
+     - The text names the sites and the M1 to M5 pitches only.
+     - Plantain-TRN specification, section Floorplan.
+   * - DR-23
+     - The configuration broadcast is the longest net of the top. cfg_addr and cfg_data (40
+       nets) run from one driver each to all eight lanes, about 460 µm, and were the top's first
+       22 slew misses, up to 379 ps at SS.
+     - Serious (slew)
+     - A planned buffer tree from the middle of the band, with one branch a lane.
+     - The top's electrical check at SS in sign-off, and the flow's own slew check on its
+       extraction (``make top-final``).
+   * - DR-24
+     - The lane pin script put 41 of a lane's 60 control pins under map c, where the gap between
+       lane and map holds no rows. All 198 top-edge pins fit left of the map's halo at 0.18 µm.
+     - Minor
+     - Every lane top-edge pin lies left of the map's halo.
+     - Floorplan check at the top (lane pin positions against the map halos), seen to fail with
+       348 findings on the previous outline and on a bad case that moves map 0 over its lane's
+       pins (``make top-floorplan-bad``).
 
-The review also recomputed the following and found them holding:
+The first review also recomputed the following and found them holding:
 
 - port budgets against the tree insertion delay, counted from the mean arrival at the port
   registers,
-- the lane area at 56% utilization,
-- 504 PHY pins per lane on M3 and M5 within 62 µm,
+- 504 PHY pins per lane on M3 and M5 within 62 µm (the lane build at commit 94b160d places
+  them within its 54.864 µm),
 - the trunk delay against the split of 250 ps and 250 ps,
-- SRAM clock-to-output and setup on ck_quarter (typical view only, an estimate),
-- the planned cell counts and the testbench run time.
+- SRAM clock-to-output and setup on ck_quarter (typical view only, an estimate).
+
+It also found the lane area at 56% utilization, the planned cell counts and the testbench run
+time holding. The first two are replaced by DR-20 and by item CL-6 below, and the testbench run
+time is an open item in the README.
+
+Closure items
+=============
+
+These items come from the first sign-off of the routed top and the closure round after it. Each
+fix is in the flow, its constraints or the RTL. The last column names the check or make target,
+and the run that covers an item gives its commit in its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - Flat hold at SS missed by 6.8 ps on 774 endpoints in func and by 8.1 ps on 734 in shift,
+       almost all on the PHY receive inputs, with reg_addr[4] into the register port in shift.
+       The block counts the input delay from the mean of all nine levels, while the lane and the
+       top each repaired against their own mean.
+     - Serious
+     - The lane's flow repairs the receive inputs against its share of the block's 60 ps (25 ps
+       at SS, 32 ps at FF), and the top's shift sessions repair reg_* against -25 ps. Both are
+       derived in the Plantain-TRN specification, section Port budgets.
+     - Flat timing at SS and FF in both modes (``make timing-checks``).
+   * - CL-2
+     - Slew on the top's long nets at SS. 22 pins were over the limit on the configuration bus
+       before the ECO, and 7 input pins up to 374 ps after it, on the SRAM read data into the
+       search engine. The repair had worked from placement estimates.
+     - Serious
+     - Slew is repaired in the global-route stage on global-route parasitics with 30% slew
+       margin, and the stage fails above the limit. The final check on the flow's own
+       extraction fails the build.
+     - Electrical check of ``make top-groute``, and the final check of ``make top-final``.
+   * - CL-3
+     - One ck_quarter leaf read 68.8 ps of clock slew at TT against 60 ps. The tree builder had
+       hung a dummy INVx13 load on it for balance.
+     - Serious
+     - The clock stage splits every leaf over 50 ps at TT and fails above 60 ps.
+     - Clock slew check of ``make top-cts``, and the final check of ``make top-final``.
+   * - CL-4
+     - Hold was repaired only in the flow's own constraints, which stop ck_phy at the register
+       clock mux, so the register port missed hold in shift. The ECO padded the endpoints of a
+       committed target list, which holds for one layout only.
+     - Serious
+     - The flow repairs hold in its own and in shift constraints at both corners after global
+       route. The ECO plans from the flow's own extraction in both modes at both corners, and a
+       final check of both modes fails the build.
+     - Final check of ``make top-final``.
+   * - CL-5
+     - start_mask was listed as crossing scheme other. It sampled the held write data with no
+       enable, so the crossing was taken on its reason alone.
+     - Minor
+     - start_mask loads with an enable from the access state and is listed as a qualified
+       crossing like its neighbours.
+     - Crossings check of the top's sign-off (``signoff run signoff/trn_top.toml --only
+       crossings``).
+   * - CL-6
+     - The plan's cell counts were estimates. The lane synthesized to 11,686 cells against
+       21,000 planned, and the top to 23,770 against 16,000.
+     - Minor
+     - The specification's Sizes section gives the measured counts as the corrected plan, with
+       the estimates kept as the first figures.
+     - Size check of sign-off at both levels (``signoff run signoff/trn_lane.toml --only size``
+       and the same for trn_top).

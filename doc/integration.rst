@@ -2,63 +2,333 @@
 Plantain-TRN integration notes
 ==============================
 
-These notes are for the chip team that places trn_top between the PHY and the controller's
-command scheduler. Ports, registers and budgets are in the Plantain-TRN interface document, and
-the rules behind them in the Plantain-TRN specification.
+trn_top is a hard block that sits between the PHY on its bottom edge and the controller's command
+scheduler on its top edge. Its eight lane partitions stand in one row on the PHY edge, and the
+band above them holds the nine SRAMs and the shared logic. These notes are for the chip team that
+places and connects it. Ports, registers and budgets are given in the Plantain-TRN interface
+document, and the rules behind them in the Plantain-TRN specification.
 
-Hand-off
-========
+The top is not signed off yet. The README lists the sign-off checks that pass and those that
+stand open.
 
-Both levels are routed to GDS by ``make lane-final`` and ``make top-final``, and ``make signoff``
-rebuilds them and runs sign-off and the project's own checks. The README says which checks pass
-and which stand open. The views are these:
+
+Hand-off views
+==============
+
+Both levels are routed to GDS by ``make lane-final`` and ``make top-final``. ``make handoff``
+then writes the views below from the final databases into ``build/handoff``, and
+``make handoff-check`` reads them back against the netlists. The README in that folder says how
+each view was made and from which databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 36 40
 
    * - View
-     - Made by
-   * - Constraints, func and shift
-     - ``flow/sdc/trn_top_func.sdc`` and ``trn_top_shift.sdc``, which set the mode and read
-       ``flow/sdc/trn_top.sdc``. The lane has the same three files of its own.
-   * - Pin order
-     - ``flow/scripts/top_pins.tcl`` and ``lane_pins.tcl``, from the port names.
-   * - Lane abstract and timing views
-     - ``make top-views`` writes the lane's LEF and its Liberty at the slow, typical and fast
-       corners, one corner a session, from the routed lane and its extracted parasitics. The
-       lane's mean insertion from its clock pin (210.6 ps at SS, 154.1 ps at TT and 122.5 ps at
-       FF) is written beside them, and the top's own flops are balanced to it.
-   * - GDS, netlist, SPEF
-     - ``build/trn_top/final.gds`` with the lane's GDS merged in (the SRAMs have none), and
-       ``final.v``, ``final.def`` and ``final.spef`` beside it, at each level.
+     - File
+     - Use
+   * - Layout
+     - ``trn_top/trn_top.gds``
+     - The top with the lane's GDS merged in. The nine SRAM instances are empty.
+   * - Abstract
+     - ``trn_top/trn_top.lef``
+     - Placement and routing at chip level. Every layer that the block occupies is covered.
+   * - Timing models
+     - ``trn_top/trn_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+   * - Netlist
+     - ``trn_top/trn_top.v``
+     - The final top, without fillers and taps. The lane's netlist is ``trn_lane/trn_lane.v``.
+   * - Parasitics
+     - ``trn_top/trn_top_CORNER.spef``
+     - The routed top at each corner.
+   * - Constraints
+     - ``trn_top/trn_top_func_CORNER.sdc``, ``trn_top_shift_CORNER.sdc``
+     - Each mode at each corner, with plain port delays.
+   * - Lane views
+     - ``trn_lane/trn_lane.lef``, ``trn_lane_CORNER.lib``, ``trn_lane.v``
+     - Flat timing of the whole block.
 
-The constraints count port budgets from the mean clock arrival at the port registers, through
-the ``at_mean_arrival`` procedure that the sign-off tool supplies for SDC files. A chip-level SDC that reads
-them needs that file, or fixed -clock port delays in its place.
+The kit has no GDS for the SRAMs (fakeram_256x128 and fakeram7_64x28), so chip-level tools use the
+LEF and Liberty views of the ASAP7 platform for them, which are not copied into the folder.
 
-Clocks and start-up
+The project's own constraints (``flow/sdc/trn_top_func.sdc`` and ``trn_top_shift.sdc``) count the
+port budgets from the mean clock arrival at the port registers through the ``at_mean_arrival``
+procedure of the sign-off tool. The hand-off SDC files need no such procedure. Their port delays
+are plain values for one layout at one corner, so they must be written again whenever the layout
+changes.
+
+
+Placing and connecting
+======================
+
+The die is 521.856 x 174.150 µm (Plantain-TRN specification, section Floorplan). The block is
+placed in N, with its bottom edge facing the PHY and channel 0 at the left, because the PHY pins
+follow the PHY's order from left to right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - Ports
+     - Count
+     - Layers
+     - Place
+   * - phy_rx_data, phy_code, phy_cmd
+     - 4,032
+     - M3 and M5, alternating
+     - Bottom edge, 504 over each lane in the PHY's order, DQ-major. Each port lies on its lane's
+       pin with the same shape (0.018 x 0.072 µm on M3, 0.024 x 0.096 µm on M5).
+   * - ck_phy, phy_sync, phase_quarter
+     - 3
+     - M5
+     - Bottom edge, in the channel between lanes 3 and 4.
+   * - ctl_slot_valid, ctl_slot_ready, ctl_refresh and scan bits 0 to 31
+     - 88
+     - M5
+     - Top edge, each channel's group above its column, just left of its map.
+   * - Resets, test controls, scan bits 32 to 35, phase_half, register port, ck_reg
+     - 97
+     - M5
+     - Top edge, over the slot between maps 3 and 4.
+
+The top-edge ports are 0.384 µm apart. The PHY ports follow the lane's pin row, 0.107 µm apart and
+0.214 µm on each layer in the lane build at commit 94b160d. The PHY's nets must meet them in the
+order given in the Plantain-TRN interface document, section Pin order.
+
+The pin-order file ``doc/trn_top_pins.csv`` lists every port with its edge, layer and position.
+``make pin-order`` writes it from the top's final DEF, and ``make pin-order-check`` fails when
+the committed file no longer matches the DEF.
+
+Note that the block has no wire of its own on the PHY nets. Each PHY port lies on its lane pin,
+and the buffer behind it is inside the lane. A chip-level extraction therefore finds the whole
+PHY wire outside the block, with a lane buffer at each port.
+
+The lanes route their signals on M1 to M6 and carry their supply pins on M6. The top routes
+signals up to M7, and its grid ends in M8 and M9 straps. Chip-level power must reach the M9
+straps.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 20 20
+
+   * - Clock
+     - Port
+     - Period
+     - Setup and hold uncertainty in the constraints
+     - Source
+   * - ck_phy
+     - Bottom edge, between lanes 3 and 4
+     - 941.18 ps
+     - 28.24 ps, 10 ps
+     - PHY, line rate / 20
+   * - ck_reg
+     - Top edge, in the middle group
+     - 10 ns
+     - 300 ps, 10 ps
+     - Asynchronous to ck_phy
+   * - ck_half
+     - Divided in each level
+     - 1,882.35 ps
+     - 56.48 ps, 10 ps
+     - ck_phy
+   * - ck_quarter
+     - Divided in each level
+     - 3,764.71 ps
+     - 112.95 ps, 10 ps
+     - ck_phy
+
+- Each of the nine levels divides ck_phy itself. The dividers have no reset and take their phase
+  only from phy_sync, a one-cycle pulse on ck_phy that the top passes to all nine through the same
+  number of flops.
+- phase_quarter (bottom edge) and phase_half (top edge) are high in the ck_phy cycle that begins
+  each ck_quarter and ck_half period. The PHY uses phase_quarter for the code pins, and the
+  controller uses phase_half for the slot handshake.
+- A phy_sync pulse out of phase stretches the divided clocks and never shortens them. Under a
+  training burst it can disturb that read, so the PHY should re-phase only while no training
+  window is open.
+- In shift mode (test_mode and scan_en high) ck_phy runs at 10 ns, the divider gates stay open,
+  and ck_phy also clocks the register port's flops. ck_reg then reaches no register.
+- The port budgets below count from the mean clock arrival at the port registers, not from the
+  clock port. The insertion from ck_phy to the flops is allowed 600 ps, and 715 ps for ck_half and
+  ck_quarter. In the previous layout it was at most 418.6, 423.2 and 439.6 ps at SS (run record
+  Top sign-off and ECO). The timing models carry it in their arcs.
+
+
+Start-up and resets
 ===================
 
-- ck_phy comes from the PHY at 1.0625 GHz and enters at the bottom edge between channels 3 and 4.
-  ck_reg (100 MHz) is asynchronous to it and enters at the top edge.
-- The block divides ck_phy itself. The PHY must pulse phy_sync for one ck_phy cycle at least once
-  while rst_phy_n is low, and whenever it wants the dividers re-phased. The block stays in reset
-  until that pulse has been seen.
-- phase_quarter (bottom edge) and phase_half (top edge) tell the PHY and the controller which
-  ck_phy cycle begins each ck_quarter and ck_half period.
-- An out-of-phase phy_sync stretches the divided clocks, and under a training burst it can disturb
-  that read. The PHY should re-phase only while no training window is open.
+Both resets are asynchronous and active low, and each reaches only reset synchronizers. The
+specification's Resets section gives what each reset clears. The start-up order is:
 
-Controller side
-===============
+1. Start ck_phy and ck_reg, and hold rst_phy_n and rst_reg_n low together with reg_req low. Both
+   synchronized resets low at the same ck_phy edge make a cold reset, which clears the trained
+   codes and the table's valid bits.
+2. While rst_phy_n is low, pulse phy_sync for one ck_phy cycle. The block stays in reset until it
+   has seen that pulse.
+3. Release rst_reg_n, then rst_phy_n. The block releases its ck_phy-family reset at the next
+   ck_quarter boundary after the pulse, and all nine levels leave reset in the same ck_phy cycle.
 
-- The controller must be configured with the same window length W as the WINDOW register, and it
-  keeps P slots of read silence on a channel before it raises ctl_slot_ready (P = RLs + B,
-  17 slots at reset values). Both are derived in the specification, section Training window.
-- The training read's first beat reaches phy_cmd exactly 3 ck_half cycles after the handshake,
-  so the controller can reserve that command slot.
-- A register read of an error map can wait up to one search (272 ck_quarter cycles, 1.02 us).
+The testbench's cold reset holds both resets low for 12 ck_phy cycles, pulses phy_sync, waits 8
+more cycles and then releases rst_reg_n and rst_phy_n in that order. Releases at all four
+ck_quarter phases are simulated.
+
+- rst_phy_n alone is a warm reset. The trained codes stay on phy_code, a command whose first beat
+  has gone out finishes, and a register request waits and is served after the reset. The PHY must
+  pulse phy_sync during every assertion of rst_phy_n.
+- rst_reg_n alone resets the register port's handshake and drops a request in progress. Training
+  goes on.
+- After a cold reset phy_code is 0, phy_cmd is 8'h00 and ctl_slot_valid is 0.
+
+
+Port budgets
+============
+
+Budgets are the delays outside the block at each port, counted from the mean clock arrival at the
+port registers. They come from the specification's Port budgets section and the sign-off
+configuration of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 12 14 14 20
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Left for the block
+   * - phy_rx_data, phy_sync
+     - in
+     - ck_phy
+     - 380 ps
+     - 60 ps
+     - 533 ps
+   * - phy_cmd, phase_quarter, phase_half
+     - out
+     - ck_phy
+     - 425 ps
+     - 0
+     - 488 ps
+   * - phy_code
+     - out
+     - ck_quarter
+     - 1,500 ps
+     - 0
+     - 2,152 ps
+   * - ctl_slot_ready, ctl_refresh
+     - in
+     - ck_half
+     - 940 ps
+     - 0
+     - 886 ps
+   * - ctl_slot_valid
+     - out
+     - ck_half
+     - 940 ps
+     - 0
+     - 886 ps
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - in
+     - ck_reg
+     - 5,500 ps
+     - 0
+     - 4,200 ps
+   * - reg_ack, reg_rdata
+     - out
+     - ck_reg
+     - 5,500 ps
+     - 0
+     - 4,200 ps
+   * - test_mode, scan_en, scan_in, scan_out
+     - in, out
+     - ck_phy
+     - 471 ps
+     - 0
+     - 
+   * - rst_phy_n, rst_reg_n
+     - in
+     - async
+     - 
+     - 
+     - One ck_phy period from the port to the synchronizers
+
+- The 60-ps minimum on phy_rx_data means that the PHY's receive data must not change until 60 ps
+  after the capturing edge at the block's port registers. The lanes are repaired against a
+  smaller share of it (specification, section Port budgets), so that flat timing of the whole
+  block can meet the 60 ps.
+- In shift the PHY, controller and register ports keep these delays against ck_phy at 10 ns.
+  The sign-off configuration gives the test and scan ports 471 ps, half of ck_phy, and the shift
+  constraints give the scan ports 5 ns, half of the 10-ns scan clock. In func, scan bit 35
+  belongs to the register port's chain and is timed on ck_reg.
+- The controller's ready and refresh pins also feed the next state of ctl_slot_valid, and that
+  path has the same 886 ps.
+- The register port's request and acknowledge cross between ck_reg and ck_quarter through two-flop
+  synchronizers inside the block, so the port needs no fixed phase between ck_reg and ck_phy.
+
+
+What the PHY must do
+====================
+
+- Drive ck_phy at 1.0625 GHz and pulse phy_sync as described under Start-up and resets.
+- Present the channel's 320 slicer bits every ck_phy cycle in the bit order of the interface
+  document, symbol 0 first in time.
+- Watch the eight command pins of each channel, idle at 8'h00. A training read is beat0 = 8'hC5
+  followed in the next ck_phy cycle by beat1 = ``{~BL, BL}``. A beat1 whose halves disagree is
+  damaged and can be rejected.
+- Return the training burst RL ck_phy cycles after beat0 for BL cycles, where RL and BL are the
+  READ_LATENCY and BURST of the lane configuration (specification, section Read window).
+- Apply the 22 code bits of each DQ (delay, ref_upper, ref_lower). They change only at a
+  ck_quarter edge, which phase_quarter marks, and only inside a training window. The PHY's own
+  settle time SETTLE (in ck_quarter cycles) is not held in the block. Software uses it for WINDOW
+  and keeps 4 x SETTLE <= READ_LATENCY.
+
+
+What the controller must do
+===========================
+
+- Run one valid and ready handshake per channel on ck_half, which phase_half marks. A handshake is
+  an edge at which ctl_slot_valid[c] and ctl_slot_ready[c] are both high.
+- Raise ctl_slot_ready[c] only after the channel has been read-silent for P slots (P = RLs + B,
+  17 slots at reset values). Issue no live read in slots H0 to H0 + W - 1 after a handshake at H0,
+  with W from the WINDOW register. Both are derived in the specification, section Training
+  window.
+- Leave the command slots of beat0 and beat1 free. Beat0 reaches phy_cmd exactly 3 ck_half
+  cycles after the handshake, and an update grant sends no command at all.
+- Drive ctl_refresh[c] high while channel c refreshes. ctl_slot_valid[c] does not rise during a
+  refresh, and the block counts the handshakes between refreshes against REFRESH_LIMIT.
+
+The register port is a four-phase handshake:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Phase
+     - Master (ck_reg side)
+     - Block
+   * - 1
+     - Raises reg_req with reg_write, reg_addr and reg_wdata stable.
+     - 
+   * - 2
+     - 
+     - Performs the access and raises reg_ack. After a read, reg_rdata is stable while reg_ack
+       is high.
+   * - 3
+     - Drops reg_req.
+     - 
+   * - 4
+     - 
+     - Drops reg_ack.
+
+The master holds reg_write, reg_addr and reg_wdata from the rise of reg_req to the rise of
+reg_ack, and starts a new request only after reg_ack has fallen. There is no time-out. A read of
+an error map can wait for a running search, up to 272 ck_quarter cycles (1.02 µs).
+
 
 Software sequence
 =================
@@ -72,12 +342,51 @@ Software sequence
 4. Start sweeps through START, or set CONTROL for periodic retraining with a stagger.
 5. Poll STATUS until the channels are idle, then read FAIL and the TABLE.
 
-Physical
-========
 
-- The lanes abut the bottom edge, and the top's PHY ports stand on the lane pins: 504 pins a
-  lane on M3 and M5, in the PHY's order (channels 0 to 7 left to right, DQ-major).
-- The top routes signals up to M7 and carries power on M8 and M9. Chip-level power must reach
-  the M9 straps.
-- The SRAM models have a typical timing view only, so the top's figures around them are
-  estimates.
+Supply and IR drop
+==================
+
+The block has one supply, VDD and VSS. The lanes take it on their M6 pins from the top's M7, M8
+and M9 straps, and the chip connects to the M9 straps.
+
+- The static IR-drop limit is 3% of the supply per rail inside the block, shared as 1.5% for a
+  lane and 1.5% for the top, because the drops of the two levels add. In the previous layout the
+  top had 1.10% and the lane 0.32% (run record Top sign-off and ECO, run record Lane clock tree
+  and routing).
+- The budget starts at the block's M9 straps, and the chip's own drop up to them is not part of
+  it.
+- Timing uses each corner's libraries at their own supply (0.63 V at SS) with 5% early and late
+  derates, and no separate derate for supply drop.
+
+
+Estimates from the SRAM views
+=============================
+
+The SRAMs have a single typical timing view (TT, 0.70 V, 25 C), which every corner reads, and the
+top's constraints derate their cells by 10% instead of the logic's 5%. Every figure below rests on
+those views and is an estimate, and so is any timing or power figure of the block that includes
+the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - SRAM clock to rd_out, both macros
+     - 218 ps
+     - Typical view, before derate
+   * - SRAM setup and hold on its inputs
+     - 50 ps each
+     - Typical view, before derate
+   * - Power of each 256x128 map
+     - 1.5 mW
+     - Taken for the IR-drop analysis
+   * - Power of the 64x28 table
+     - 0.3 mW
+     - Taken for the IR-drop analysis
+   * - Power of the block in the workload at TT
+     - 67.2 mW
+     - Sign-off's power check in the previous layout, with each lane at the 5.42 mW of its own
+       run (run record Top sign-off and ECO)

@@ -209,8 +209,9 @@ trn_lane ports
 ==============
 
 Each lane output is driven directly by a flop, and each input goes to a flop first. The PHY
-ports are on the lane's bottom edge and the others on its top edge. The top-edge budgets give
-60% of the clock period to the outside (Plantain-TRN specification, section Timing budgets).
+ports are on the lane's bottom edge and the others on its top edge, left of the map's halo. Each
+top-edge port is registered on both sides, so each side gets half of its clock's period
+(Plantain-TRN specification, section Timing budgets).
 
 .. list-table::
    :header-rows: 1
@@ -229,26 +230,26 @@ ports are on the lane's bottom edge and the others on its top edge. The top-edge
      - 
      - 
      - 
-     - Lane clock pin, above the middle of the lane.
+     - Lane clock pin on the top edge, between the map bus and the other ports.
    * - div_sync
      - in
      - 1
      - ck_phy
-     - 565 ps
+     - 471 ps
      - 
      - Re-timed phy_sync pulse for the lane's divider.
    * - rst_n
      - in
      - 1
      - ck_phy
-     - 565 ps
+     - 471 ps
      - 
      - Synchronous reset of the lane, active low.
    * - rst_cold_n
      - in
      - 1
      - ck_phy
-     - 565 ps
+     - 471 ps
      - 
      - Low during a cold reset. Clears the trained codes.
    * - phy_rx_data
@@ -276,84 +277,84 @@ ports are on the lane's bottom edge and the others on its top edge. The top-edge
      - out
      - 1
      - ck_half
-     - 1,129 ps
+     - 941 ps
      - 0
      - One-cycle pulse, one request for one window.
    * - slot_grant
      - in
      - 1
      - ck_half
-     - 1,129 ps
+     - 941 ps
      - 
      - One-cycle pulse, one grant for the outstanding request.
    * - sweep_start
      - in
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 
      - One-cycle pulse that starts a sweep.
    * - sweep_type
      - in
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 
      - 0 for a 2-D sweep, 1 for a phase sweep. Valid with sweep_start.
    * - sweep_done
      - out
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 0
      - One-cycle pulse after the last map write of a sweep.
    * - sweep_done_type
      - out
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 0
      - Type of the finished sweep. Valid with sweep_done.
    * - map_wr
      - out
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 0
      - One-cycle pulse, one map word.
    * - map_addr
      - out
      - 8
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 0
      - Map address of the word. Valid with map_wr.
    * - map_data
      - out
      - 128
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 0
      - Sixteen 8-bit counts. Valid with map_wr.
    * - cfg_wr
      - in
      - 1
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 
      - One-cycle write strobe of the configuration bus.
    * - cfg_addr
      - in
      - 8
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 
      - Configuration address. Valid with cfg_wr.
    * - cfg_data
      - in
      - 32
      - ck_quarter
-     - 2,259 ps
+     - 1,882 ps
      - 
      - Configuration data. Valid with cfg_wr.
    * - test_mode

@@ -31,11 +31,11 @@ Levels and instances
    * - trn_lane
      - One channel. Hardened partition without macros.
      - 8 (u_lane_0 to u_lane_7)
-     - 21,000 each
+     - 11,686 each at synthesis, 14,147 placed (first estimate 21,000)
    * - trn_top
      - The eight lanes, nine SRAMs and the shared logic.
      - 1
-     - 16,000 of its own
+     - 23,770 at synthesis, 17 of them the lanes and SRAMs (first estimate 16,000 of its own)
 
 The lanes are identical, written out one by one without a generate loop and instantiated
 without parameter overrides. All sizing parameters are in the package trn_pkg. The parameter
@@ -230,9 +230,9 @@ Clock structure
 ---------------
 
 ck_phy enters at the bottom edge in the channel between lanes 3 and 4, climbs that channel and
-feeds a balanced trunk in the top band. The trunk has one tap above the middle of each lane,
-which is the lane's clock pin on its top edge, and one tap at the top's divider. The trunk is
-routed with a non-default rule. The roots of the top's divided clocks are delayed so that the
+feeds a balanced trunk in the top band. The trunk has one tap for each lane, at the lane's clock
+pin on its top edge, and one tap at the top's divider. The trunk is routed with a non-default
+rule. The roots of the top's divided clocks are delayed so that the
 top's flops arrive with the lanes' flops. The delay and skew budgets are given under Timing
 budgets.
 
@@ -720,9 +720,10 @@ Sizes
 Cells per unit
 --------------
 
-The estimate counts flops from the register widths above and gates from the usual mapping of
-adders, XOR trees and multiplexers into ASAP7 cells. The allowance covers buffers, the inverters
-that ASAP7 flops need (they have only a QN output), hold repair on the crossings and tap cells.
+The plan's first estimate counts flops from the register widths above and gates from the usual
+mapping of adders, XOR trees and multiplexers into ASAP7 cells. The allowance covers buffers, the
+inverters that ASAP7 flops need (they have only a QN output), hold repair on the crossings and tap
+cells. The last rows of each table give the measured counts, which are now the plan.
 
 .. list-table::
    :header-rows: 1
@@ -784,10 +785,18 @@ that ASAP7 flops need (they have only a QN output), hold repair on the crossings
      -
      -
      - 7,730
-   * - Planned lane
+   * - Planned lane, first estimate
      -
      -
      - 21,000
+   * - Corrected plan, synthesis (SYMBOLS_CHECKED = 20)
+     - 2,885
+     - 8,801
+     - 11,686
+   * - Corrected plan, placed after scan, tree and repair
+     -
+     -
+     - 14,147
 
 .. list-table::
    :header-rows: 1
@@ -837,29 +846,54 @@ that ASAP7 flops need (they have only a QN output), hold repair on the crossings
      -
      -
      - 2,860
-   * - Planned top
+   * - Planned top, first estimate
      -
      -
      - 16,000
+   * - Corrected plan, synthesis (17 of the cells are the lanes and SRAMs)
+     -
+     -
+     - 23,770
 
 The top's logic runs mostly on ck_quarter and needs less repair than the lane, which is why we
-give it the smaller allowance. The search's run state (14 bits for each of 256 eye-columns) is
+gave it the smaller allowance. The search's run state (14 bits for each of 256 eye-columns) is
 the largest single item of the top. At SYMBOLS_CHECKED = 10 the compare, popcount and
-expected-bit logic shrink to about half, about 1,400 cells less per lane.
+expected-bit logic shrink to about half, about 1,400 cells less per lane in the estimate and
+2,058 less in the first synthesis (run record First synthesis and SYMBOLS_CHECKED).
+
+Measured counts
+---------------
+
+The lane has 11,686 cells at synthesis with SYMBOLS_CHECKED = 20, the largest accepted value, and
+14,147 placed cells after scan insertion, the clock tree and repair (lane build at commit
+94b160d). The top has 23,770 cells at synthesis, 17 of them the lanes and SRAMs (top synthesis of
+the RTL at commit bd6436b).
+
+The lane's flops came out as planned (2,885 against 2,890). Most of the estimate was put on the
+checker and counters at 20 symbols (pattern generator, compare, popcount and count gearbox), and
+that path maps to far fewer ASAP7 cells than the usual mapping gave. The top is over its
+estimate mostly in the contour search, which took 9,075 cells alone in the first synthesis
+against 6,300 planned. The estimates of 21,000, 16,000 and about 184,000 placed cells remain the
+plan's first figures, and the measured counts above replace them.
 
 Area
 ----
 
-We take 0.16 µm² as the mean placed cell area. With the lane's 2,890 flops as SDFHx1 scan flops
-(0.365 µm² each, 1,055 µm² in all), the other 18,110 cells then average 0.127 µm², which lies
-between a NAND2xp5 (0.058 µm²) and an XOR2xp5 or AO22x1 (0.131 µm²).
+The first estimate took 0.16 µm² as the mean placed cell area. With the lane's 2,890 flops as
+SDFHx1 scan flops (0.365 µm² each, 1,055 µm² in all), the other 18,110 cells then average
+0.127 µm², which lies between a NAND2xp5 (0.058 µm²) and an XOR2xp5 or AO22x1 (0.131 µm²).
 
-- A lane has 21,000 x 0.16 = 3,360 µm² of cells, which needs 3,360 / 0.56 = 6,000 µm² at 56%
-  utilization. A 62 x 97 µm lane gives 6,014 µm².
-- The top has 16,000 x 0.16 = 2,560 µm² of cells. The maps add 8 x 1,404.5 = 11,236 µm² and the
-  table 88 µm². The 575 x 93 µm top band has 53,475 µm². Its height is set by the macros and not
-  by the logic.
-- The block has 8 x 21,000 + 16,000 = 184,000 cells and nine macros.
+- Lane. The estimate gave 21,000 x 0.16 = 3,360 µm² of cells, which needs 6,000 µm² at 56%
+  utilization, about 62 x 97 µm. In the lane build at commit 94b160d the lane has 1,977.5 µm² of
+  cells after scan insertion, 47.9% of its 52.704 x 78.30 µm core, and the routed lane uses 54.5%
+  of it, about 2,250 µm². The outline is derived under Floorplan.
+- Top. The estimate gave 16,000 x 0.16 = 2,560 µm² of the top's own cells. At synthesis they
+  have 3,203 µm², the 14,285.8 µm² of the synthesis report less the Liberty area of the nine
+  SRAMs (top synthesis of the RTL at commit bd6436b). The maps add 8 x 1,404.5 = 11,236 µm² and the table 88 µm². The band above the lanes is
+  521.856 x 93.69 µm, 48,893 µm². Its height is set by the macros and the 3 to 1 outline, not by
+  the logic.
+- Block. The estimate was 8 x 21,000 + 16,000 = 184,000 cells and nine macros. The previous
+  layout had 137,895 cells in all (run record Top sign-off and ECO).
 
 Pins
 ----
@@ -875,9 +909,9 @@ Pins
    * - Lane, bottom edge
      - 504
      - M3 and M5, alternating
-     - 320 receive, 176 code and 8 command pins. 252 pins per layer in 62 µm give a pitch of
-       246 nm, which is 6.8 M3 tracks (36 nm) or 5.1 M5 tracks (48 nm) and uses 15% of the M3
-       and 20% of the M5 tracks.
+     - 320 receive, 176 code and 8 command pins. 252 pins per layer in 53.864 µm give a pitch
+       of 214 nm, which is 5.9 M3 tracks (36 nm) or 4.5 M5 tracks (48 nm) and uses 17% of the
+       M3 and 22% of the M5 tracks.
    * - Lane, top edge
      - 198
      - M3 and M5, alternating
@@ -896,27 +930,93 @@ Floorplan
 =========
 
 The RTL is frozen at commit 3b3e29f. From there on an RTL change needs a reason from a report,
-a review or a failing test, written in its commit. The final outline was set at the freeze from
-the measured cell area:
+a review or a failing test, written in its commit.
 
-- The lane is 62.208 x 71.280 µm. Its core is sized for 48% after scan insertion, and the
-  routed lane uses 53.7% of it (run record Lane clock tree and routing), under the 56% target.
-- The die is 580.608 x 193.590 µm, with 10.368-µm channels between the lanes.
+Outline
+-------
 
-The list below is the first cut that the outline grew from.
+The eight lanes stand in one row on the die's bottom edge, lane 0 at the left, and the band above
+them holds the maps, the table and the top's own logic.
 
-- The die is about 575 x 190 µm (3.0 to 1). The 84-µm map macros set the height of the top band,
-  and the 3 to 1 outline sets the width.
-- The lanes are about 62 x 97 µm in one row. Their bottom edges lie on the die's bottom edge,
-  lane 0 at the left, with 10-µm channels between them. Lane c starts at x = 4.5 + 72c µm, which
-  leaves 4.5 µm at each end of the row.
-- The top band above the lanes is about 93 µm high. Map c is placed directly above lane c at the
-  right of its column in N or FS orientation, with its M4 pins on the left edge facing the map
-  control logic placed to its left. FN is not used because it would turn the pins to the right.
-  Each lane's 137-bit map bus goes straight up.
-- The contour search, the table macro, the register port and the retrain scheduler sit in the
-  middle of the band above lanes 3 and 4. The slot schedulers sit at the top edge above their
-  channels, next to the ctl pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Item
+     - Size (µm)
+     - Rule
+   * - Lane
+     - 54.864 x 80.46
+     - 127 steps of the 0.432-µm grid wide, core of 145 row pairs
+   * - Lane core
+     - 52.704 x 78.30
+     - 1.08 µm in from each lane edge
+   * - Channel between lanes
+     - 10.368
+     - Lanes start on a 65.232-µm step
+   * - Side margin
+     - 5.184
+     - At each end of the row
+   * - Die
+     - 521.856 x 174.150
+     - 90,881 µm², under the die_area_um2 goal of 91,000 µm²
+
+The 0.432-µm grid is a whole number of sites (0.054 µm) and of the M1 to M5 track pitches (0.036
+and 0.048 µm), so the lanes' pins stay on the top's tracks. It is not a whole number of the M6
+and M7 pitches (0.432 / 0.064 = 6.75). Nothing depends on that, because M6 runs horizontally in
+the lane and M7 is used only by the top.
+
+The lane's core is a whole number of row pairs (0.54 µm each). In the lane build at commit
+94b160d the cell area after scan insertion was 1,977.5 µm², 47.9% of the core, and the routed
+lane came to 54.5% utilization. The routed lane must land between 54% and 56%. The project's
+lane utilization check (``make timing-checks``) fails it outside that band.
+
+Outline derivation
+------------------
+
+For a lane width w and a lane with cell area A at utilization u, the lane height in µm is
+
+``h = A / (u (w - 2.16)) + 2.16``
+
+with the core (the first term) rounded up to whole row pairs. The die width is eight
+lanes, seven channels of 10.368 µm and two side margins of 5.184 µm, so the lanes start on a
+65.232-µm step and the die is 521.856 µm wide. The die height is the larger of h + 93 µm, the
+band that holds the 84-µm maps with rows below and above them, and a third of the width, rounded
+up to whole rows (0.27 µm).
+
+At 54.864 µm the 3 to 1 width sets the height. A third of 521.856 µm is 173.952 µm, or 174.150 µm
+on the row grid. Lane cores of 140 to 146 row pairs give lanes of 77.76 to 81.00 µm and all give
+the same die, 521.856 x 174.150 µm = 90,881 µm², under the 91,000 µm² goal. Within that range the
+core is chosen for utilization alone.
+
+Hold buffers have moved the routed cell area by about 2% between runs, and the two routings of
+the old outline had 2,229 and 2,281 µm² (run record Lane clock tree and routing). At 140 row pairs
+the larger of those gives 57.3%, over the limit. At 145 pairs the two give 54.0% and 55.3%.
+
+One grid step narrower, at 54.432 µm, the lane would need 55.3% to 56.0% to keep the die at its
+3 to 1 height, which is too near the 56% limit for that spread.
+
+Macros and the band
+-------------------
+
+- Map c stands above lane c at the right of its column in N or FS orientation, with its M4 pins
+  on the left edge facing the map control placed to its left. FN is not used because it would
+  turn the pins to the right. Each lane's 137-bit map bus goes straight up.
+- The map's origin lies on the 0.432-µm grid, 38.016 µm from the lane's left edge, and the map
+  sits in the middle of the band height on a 2.16-µm grid.
+- Rows are cut 2 µm around every macro, and the gap between a lane and its map holds no rows.
+- The slot between maps 3 and 4 is about 44.5 x 92.6 µm between their halos. It holds map control
+  4, the contour search, the table, the register port and the retrain scheduler. The table sits
+  just right of the channel between lanes 3 and 4.
+- The slot schedulers sit at the top edge above their channels, next to the ctl pins.
+- The configuration broadcast (cfg_addr and cfg_data) has one driver for each bit and all eight
+  lanes, about 460 µm end to end. The placement stage plans a buffer tree for each of its 38
+  bits: a BUFx4f root in the middle of the band, a BUFx4f over the middle of each half and a BUFx2
+  branch beside each lane's pin, 418 buffers in all. Synthesis ties cfg_addr[7:6] low through one
+  shared tie net, so those two bits are left alone.
+
+The flow scripts take the PHY pin row, the clock trunk taps, the power grid and the map positions
+by query from the outline, so none of them holds the coordinates of one outline.
 
 Pin order
 ---------
@@ -928,13 +1028,22 @@ Pin order
   (``phy_code[dq*22 +: 22]`` in ascending order). The eight command bits lie between DQ 3 and
   DQ 4 in ascending order.
 - The pins alternate between M3 and M5, starting with M3 at the left, spread evenly over the
-  lane's 62 µm and snapped to their layer's tracks.
+  lane's width from 0.5 µm inside each end and snapped to their layer's tracks. In the lane build
+  at commit 94b160d the 504 pins are 0.107 µm apart, 0.214 µm on each layer.
 - ck_phy, phy_sync and phase_quarter lie in the channel between lanes 3 and 4.
-- A lane's top-edge pins lie under the map control of its column, with ck_phy above the middle
-  of the lane.
+- Every top-edge pin of a lane lies left of its map's 2-µm halo, under the map control, from
+  0.5 to 35.516 µm of the lane's width. The map bus comes first, then ck_phy, then the other
+  controls, configuration and scan ports, about 0.18 µm apart. The floorplan check at the top
+  fails any lane top-edge pin under the halo of a macro that stands within 10 µm above the lane.
 - On the top edge, ctl_slot_valid[c], ctl_slot_ready[c], ctl_refresh[c] and the scan bits 4c to
-  4c + 3 lie above column c. phase_half, the register port, the resets, test_mode, scan_en and
-  scan bits 32 to 35 lie above the middle.
+  4c + 3 lie above column c and end just left of the halo of map c.
+- The middle group lies over the slot between maps 3 and 4, left of channel 4's group. It holds
+  the resets, test_mode, scan_en, scan bits 32 to 35, phase_half, the register port and ck_reg.
+- The top-edge ports are on M5, 0.384 µm apart (every eighth track).
+
+The middle group first stood over the channel between lanes 3 and 4. The first global route of
+the new outline then overflowed in 19 gcells, all of them over map 3 under those ports, where
+only M5 and above are free.
 
 Power grid
 ----------
@@ -999,9 +1108,56 @@ ctl_slot_valid, and that path has the same 886 ps. The scan ports are timed in s
 ns (half the period) outside the block.
 
 The lane's PHY ports carry the top's budgets, since the top's PHY ports sit on them. The lane's
-top-edge ports are registered on both sides, and the lane's constraints give 60% of the
-port's clock period to the outside (565 ps on ck_phy, 1,129 ps on ck_half, 2,259 ps on
-ck_quarter).
+top-edge ports are registered on both sides, and the lane's constraints give half of the port's
+clock period to the outside (471 ps on ck_phy, 941 ps on ck_half, 1,882 ps on ck_quarter).
+
+Receive-input hold in the lane
+------------------------------
+
+The block times the minimum input delay of phy_rx_data (60 ps) from the mean clock arrival of
+the port registers of all nine levels. The lane alone times it from its own port-register mean
+and sees neither the spread of the lanes around the block's mean nor the trunk above its clock
+pin. The lane's flow constraints therefore repair the receive inputs against the lane's share of
+the block's 60 ps, which is 60 ps less three terms:
+
+a. The largest offset of a lane's port-register mean from the block's mean. It was at most
+   4.6 ps in the previous layout (run record Top sign-off and ECO), and 8 ps is allowed.
+b. The OCV on the part of the tree that the launch reference and the capture flop do not share.
+   This is 10% (5% early and 5% late) of the trunk to the lane pin, which was about 222 ps at SS
+   and 151 ps at FF in the previous layout (run record Top clock tree and routing).
+c. 5 ps for the difference between flat and block-alone hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - SS (ps)
+     - FF (ps)
+   * - Block's minimum input delay
+     - 60
+     - 60
+   * - a. Lane mean against the block's mean
+     - -8
+     - -8
+   * - b. OCV on the unshared trunk
+     - -22
+     - -15
+   * - c. Flat against block-alone hold
+     - -5
+     - -5
+   * - Lane's share, used by the lane's flow constraints
+     - 25
+     - 32
+
+The lane's flow uses 25 ps in its slow sessions and 32 ps in its fast ones. The locked lane
+limits and the sign-off budgets stay at 60 ps.
+
+The register port in shift needs the same correction at the top. The block's reference, the mean
+of all nine levels, was 392.3 ps at SS in the previous layout, 17.9 ps earlier than the top's
+own ck_phy registers (410.2 ps), from which the top alone times the port (run record Top
+sign-off and ECO). With 5 ps for flat against block-alone hold that makes 22.9 ps, and the flow's
+shift sessions repair the reg_* inputs against a minimum input delay of -25 ps.
 
 Crossings
 ---------
@@ -1252,5 +1408,5 @@ Scripts and flow checks
 - Flat timing script, with all nine dividers' generated clocks.
 - Crossing-arrival report of each crossing flop and port register.
 - Floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing
-  layers).
+  layers), and at the top also lane pins clear of the map halos.
 - The CI flow through global placement, which fails on an unconstrained endpoint.
