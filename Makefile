@@ -5,6 +5,7 @@ CI_OUT := build/ci
 
 include flow/lane.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/timing_checks.mk
 include flow/sim_checks.mk
 include flow/handoff_pins.mk
