@@ -57,7 +57,46 @@ dict for {net entry} $leaves {
 puts [format "Clock pin slew at TT: worst %.1f ps at %s on %s, %d clock nets" \
   [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [dict size $leaves]]
 
-if {$::env(CLOCK_SLEW_ACTION) eq "repair"} {
+if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
+  # Inside the tree a buffer left far from the next level that it drives delays that branch by its
+  # wire. Every tree net whose buffer loads read over 150 ps at TT gets a repeater at the middle of
+  # those loads.
+  set repeaters 0
+  foreach inst [get_cells clkbuf_*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set far {}
+    set xs {}
+    set ys {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      if {![string match clkbuf_* [get_full_name $load]] || [pin_slew $pin] <= 150.0} {
+        continue
+      }
+      lappend far $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+      -buffer_name clkbuf_repeater_ -net_name clknet_repeater_
+    puts [format "Clock net %s: %d buffer loads over 150 ps, repeater at %.1f %.1f" [get_full_name $net] \
+      [llength $far] $x $y]
+    incr repeaters
+  }
+  detailed_placement
+  global_connect
+  puts "Clock tree repeaters: $repeaters"
+  write_db $::env(CLOCK_SLEW_OUTPUT)
+} elseif {$::env(CLOCK_SLEW_ACTION) eq "repair"} {
   # A leaf over the target is split: a copy of its buffer, on the same input, takes the sinks on
   # the far side of the sinks' median, and each buffer moves to the middle of its own half. The
   # slow leaves are long wires, which a larger driver does not mend. Trunk buffers are FIRM and

@@ -27,9 +27,19 @@ if {$corner eq "slow" && $::top_mode eq "flow"} {
 repair_timing -hold -hold_margin 10 -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_$corner.rpt
+estimate_parasitics -global_routing
+
+# The buffers and the nets that the first round routed again change the estimates of their
+# neighbours, so slew is repaired once more on the new routes.
+if {$corner eq "slow"} {
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_${corner}_2.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
 
 write_db $::env(STAGE_OUTPUT)
 set name [file rootname [file tail $::env(STAGE_OUTPUT)]]
