@@ -177,7 +177,7 @@ def case_range_edge():
 
 def case_saturation():
     rng = random.Random(505)
-    cfg = Config(dwell=4, burst=4, delay_step=1, ref_step=1, pass_threshold=128, sweep_type=0)
+    cfg = Config(dwell=1, burst=15, delay_step=1, ref_step=1, pass_threshold=128, sweep_type=0)
     start = random_start(rng)
     eyes = [random_channel_eyes(rng, cfg, start, c, shared_center=False) for c in range(NUM_LANES)]
 

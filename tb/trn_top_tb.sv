@@ -23,8 +23,11 @@ module trn_top_tb;
   localparam real SEARCH_WAIT_NS = 272 * 4 * 0.94118;   // a map read may wait out one search of another channel
   localparam real TEST_ACCESS_NS = 20.0;        // functional mode needs three ck_reg edges for the acknowledge alone
   localparam int MAX_ERRORS = 40;
+  localparam logic [39:0] CHECKED_BITS = 40'((64'h1 << (2 * SYMBOLS_CHECKED)) - 1);
+  localparam logic [39:0] LOWER_BITS = 40'h55_5555_5555;
   localparam int RETRAIN_QUIET = 2048;          // ck_quarter cycles watched with RETRAIN_INTERVAL at 0
   localparam int RETRAIN_SHORT = 4;             // RETRAIN_INTERVAL that ends the quiet span
+  localparam int SPACING_LONG = 48;             // ck_half cycles, longer than one training read
   localparam longint NEVER = -1000000;
   localparam longint FAR = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -224,6 +227,7 @@ module trn_top_tb;
   longint reset_assert_cycle = NEVER;
   longint valid_low_from = FAR;
   longint reg_check_from = FAR;
+  longint release_cycle = NEVER;             // ck_phy cycle in which rst_phy_n last rose
 
   // LANE CONFIGURATION AS WRITTEN, AND AS LATCHED BY THE RUNNING SWEEP
 
@@ -249,9 +253,12 @@ module trn_top_tb;
   int spacing_check = 16;
 
   // PHY MODEL
+  // The device's pattern is the lane's unless seed_skew is set, which gives it another seed.
 
   logic [47:0] eye_active [0:127];
   logic [39:0] pattern [CHANNELS][DQ_COUNT][MAX_BURST];
+  logic [39:0] lane_pattern [CHANNELS][DQ_COUNT][MAX_BURST];
+  logic [14:0] seed_skew [CHANNELS][DQ_COUNT];
   bit pattern_stale [CHANNELS];
   int ring_kind [CHANNELS][RING_SIZE];
   int ring_beat [CHANNELS][RING_SIZE];
@@ -289,6 +296,7 @@ module trn_top_tb;
   bit controller_hold = 1'b1;
   int spacing_bound = 0;                      // handshakes within two slots of the spacing
   int limit_reached = 0;                      // handshakes that used up the refresh limit
+  int exact_spacing [CHANNELS];               // handshakes exactly the spacing after the one before
 
   // COMMANDS AND SWEEPS
 
@@ -405,17 +413,22 @@ module trn_top_tb;
     logic b1;
     logic b0;
     for (int dq = 0; dq < dq_count; dq++) begin
-      state = seed_active[c][dq];
-      for (int k = 0; k < burst_cycles; k++) begin
-        for (int s = 0; s < symbol_count; s++) begin
-          b1 = state[14];
-          state = {state[13:0], state[14] ^ state[13]};
-          b0 = state[14];
-          state = {state[13:0], state[14] ^ state[13]};
-          bits[s*2] = b1 | b0;
-          bits[s*2+1] = b1 & b0;
+      for (int device = 0; device < 2; device++) begin
+        state = device ? seed_active[c][dq] ^ seed_skew[c][dq] : seed_active[c][dq];
+        for (int k = 0; k < burst_cycles; k++) begin
+          for (int s = 0; s < symbol_count; s++) begin
+            b1 = state[14];
+            state = {state[13:0], state[14] ^ state[13]};
+            b0 = state[14];
+            state = {state[13:0], state[14] ^ state[13]};
+            bits[s*2] = b1 | b0;
+            bits[s*2+1] = b1 & b0;
+          end
+          if (device)
+            pattern[c][dq][k] = bits;
+          else
+            lane_pattern[c][dq][k] = bits;
         end
-        pattern[c][dq][k] = bits;
       end
     end
   endfunction
@@ -449,28 +462,37 @@ module trn_top_tb;
     return mask;
   endfunction
 
-  // Map word from the PHY error rule
+  // Map word from the PHY error rule. Each checked slicer bit that differs from the lane's own pattern
+  // counts, so a device seed other than the lane's gives counts that are not multiples of 4.
   function automatic logic [127:0] point_word(input int c, input int address);
     logic [127:0] word;
     logic [21:0] center;
+    logic [21:0] code;
+    logic [39:0] mask;
+    logic [39:0] eye_bits;
     int d;
     int r;
     int delay;
-    int reference;
-    int count;
+    int reference [2];
+    int errors;
     d = address & 15;
     r = address >> 4;
     for (int dq = 0; dq < dq_count; dq++) begin
       center = sweep_center[c][dq*22 +: 22];
       delay = int'(center[7:0]) + (d - 8) * (steps_active[c] & 15);
+      reference[0] = int'(center[21:15]) + (r - 8) * ((steps_active[c] >> 4) & 15);
+      reference[1] = int'(center[14:8]) + (r - 8) * ((steps_active[c] >> 4) & 15);
+      code = {7'(reference[0]), 7'(reference[1]), 8'(delay)};
+      mask = error_mask(c, dq, code);
       for (int upper = 0; upper < 2; upper++) begin
-        reference = int'(upper ? center[14:8] : center[21:15]) + (r - 8) * ((steps_active[c] >> 4) & 15);
-        if (delay < 0 || delay > 255 || reference < 0 || reference > 127)
-          count = 255;
+        eye_bits = CHECKED_BITS & (upper ? ~LOWER_BITS : LOWER_BITS);
+        errors = 0;
+        for (int k = 0; k < bl_active[c]; k++)
+          errors += $countones((pattern[c][dq][k] ^ mask ^ lane_pattern[c][dq][k]) & eye_bits);
+        if (delay < 0 || delay > 255 || reference[upper] < 0 || reference[upper] > 127)
+          word[(dq*2 + upper)*8 +: 8] = 8'hFF;
         else
-          count = min_of(255, dwell_active[c] * READ_MULT * bl_active[c] *
-                         min_of(SYMBOLS_CHECKED, 4 * eye_distance(eye_active[c*16 + dq*2 + upper], delay, reference)));
-        word[(dq*2 + upper)*8 +: 8] = 8'(count);
+          word[(dq*2 + upper)*8 +: 8] = 8'(min_of(255, dwell_active[c] * READ_MULT * errors));
       end
     end
     return word;
@@ -771,6 +793,8 @@ module trn_top_tb;
     end
     if (last_handshake[c] != NEVER && handshake_edge - last_handshake[c] <= 2 * (spacing_check + 2))
       spacing_bound++;
+    if (last_handshake[c] != NEVER && handshake_edge - last_handshake[c] == 2 * spacing_check)
+      exact_spacing[c]++;
     grants_since_refresh[c]++;
     if (refresh_limit_value > 0 && grants_since_refresh[c] == refresh_limit_value)
       limit_reached++;
@@ -938,10 +962,15 @@ module trn_top_tb;
   endtask
 
   // test_mode switches while ck_phy and ck_reg are both low, so that neither the divider gates nor
-  // the register clock select makes an extra edge.
+  // the register clock select makes an extra edge. It falls in a ck_phy cycle that begins a ck_quarter
+  // period. The clock gates that the flow adds in the lane open in test mode and can move a lane pin on
+  // the last fast edge, and the phase assertions, which rest in test mode, compare the pins across that
+  // edge at the first edge after it.
   task automatic set_test_mode(input bit value);
     @(negedge ck_reg);
     @(negedge ck_phy);
+    while (!value && !on_quarter(cycle))
+      @(negedge ck_phy);
     #0.1;
     test_mode = value;
   endtask
@@ -1204,13 +1233,17 @@ module trn_top_tb;
     controller_hold = 1'b0;
   endtask
 
-  task automatic warm_reset(input int hold_cycles);
+  // A release_phase of 0 to 3 releases rst_phy_n in the ck_phy cycle that many cycles after a ck_quarter edge.
+  task automatic warm_reset(input int hold_cycles, input int release_phase = -1);
     begin_phy_reset(1'b0);
     rst_phy_n = 1'b0;
     wait_cycles(hold_cycles / 2);
     pulse_sync(0);
     wait_cycles(hold_cycles / 2);
+    while (release_phase >= 0 && ((cycle - phase_origin) & 3) != release_phase)
+      @(negedge ck_phy);
     #0.171;
+    release_cycle = cycle;
     rst_phy_n = 1'b1;
     end_phy_reset(1'b0);
     if (ctl_slot_valid != '0)
@@ -1323,6 +1356,20 @@ module trn_top_tb;
       if (ctl_slot_valid[c])
         fail($sformatf("channel %0d: window still requested long after the last change", c));
   endtask
+
+  // Waits until one channel's codes are the expected ones and no window of it is open or requested.
+  task automatic wait_channel_codes(input int c, input int limit_cycles);
+    for (int i = 0; i < limit_cycles; i++) begin
+      @(negedge ck_phy);
+      if (!ctl_slot_valid[c] && !chain_open[c] && code_seen[c] == expected_code[c])
+        return;
+    end
+    fail($sformatf("channel %0d: phy_code %0h, expected trained codes %0h", c, code_seen[c], expected_code[c]));
+  endtask
+
+  function automatic logic [31:0] moved_entry(input logic [31:0] entry);
+    return {4'h8, entry[27:15], 7'(entry[14:8] - 2), 8'(entry[7:0] + 5)};
+  endfunction
 
   task automatic write_start_table();
     for (int e = 0; e < entry_count; e++) begin
@@ -1549,10 +1596,27 @@ module trn_top_tb;
 
   task automatic run_two_d_case(input string name, input int traffic, input int first_mode);
     set_traffic(traffic, first_mode);
-    if (first_mode == HOLD_PARKED)
-      for (int c = 0; c < channel_count; c++)
-        ready_mode[c] = HOLD_PARKED;
     train_case(name, 1);
+  endtask
+
+  // Ready is parked on every channel and no live read is issued, and the spacing is longer than a training
+  // read, so a request waits for the spacing alone and its handshake comes exactly the spacing after the last.
+  task automatic run_saturation();
+    set_traffic(0, HOLD_PARKED);
+    for (int c = 0; c < channel_count; c++)
+      ready_mode[c] = HOLD_PARKED;
+    load_case("saturation");
+    configure_case(SPACING_LONG - window_slots(case_burst, case_settle), 0);
+    write_start_table();
+    start_sweeps(8'hFF, case_sweep_type != 0, EXPECT_CASE);
+    check_training(8'hFF, 1, 1'b1);
+    for (int c = 0; c < channel_count; c++) begin
+      note($sformatf("channel %0d: %0d handshakes exactly %0d ck_half cycles after the one before", c,
+                     exact_spacing[c], spacing_check));
+      if (exact_spacing[c] == 0)
+        fail($sformatf("channel %0d: no handshake came exactly SPACING (%0d) after the one before", c,
+                       spacing_check));
+    end
   endtask
 
   task automatic run_workload();
@@ -1701,6 +1765,49 @@ module trn_top_tb;
     check_training(8'hFF, 1, 1'b0);
   endtask
 
+  // The reset synchronizer releases two ck_phy edges after rst_phy_n rises, and the block leaves reset at
+  // the next ck_quarter boundary. An update window that waits over a warm reset shows the release at the
+  // pins, so its request must follow the first ck_quarter edge from that second edge by the same number
+  // of cycles at all four release phases. Ready stays low, so that the request stays up until it is seen.
+  task automatic check_release_phases();
+    int entry;
+    longint boundary;
+    longint rise;
+    longint delay [4];
+    controller_hold = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      entry = phase * DQ_COUNT + phase;
+      table_write(entry, {expected_table[entry][31:8], expected_table[entry][7:0] ^ 8'h01});
+      for (int i = 0; i < 400 && !ctl_slot_valid[phase]; i++)
+        @(negedge ck_phy);
+      if (!ctl_slot_valid[phase])
+        fail($sformatf("channel %0d: no update window requested after TABLE[%0d] was written", phase, entry));
+      warm_reset(14, phase);
+      boundary = release_cycle + 2;
+      while (!on_quarter(boundary))
+        boundary++;
+      rise = NEVER;
+      for (int i = 0; i < 400 && rise == NEVER; i++) begin
+        @(negedge ck_phy);
+        if (ctl_slot_valid[phase])
+          rise = cycle;
+      end
+      if (rise == NEVER) begin
+        fail($sformatf("channel %0d: the update window was not requested again after a warm reset", phase));
+        return;
+      end
+      delay[phase] = rise - boundary;
+      note($sformatf("rst_phy_n released %0d ck_phy cycles after a ck_quarter edge, update requested %0d cycles after the release boundary",
+                     phase, delay[phase]));
+    end
+    for (int phase = 1; phase < 4; phase++)
+      if (delay[phase] != delay[0])
+        fail($sformatf("release %0d cycles after a ck_quarter edge: request %0d cycles after the boundary, %0d at phase 0",
+                       phase, delay[phase], delay[0]));
+    controller_hold = 1'b0;
+    wait_codes(20000);
+  endtask
+
   task automatic run_warm_reset();
     int target;
     int offset;
@@ -1746,6 +1853,8 @@ module trn_top_tb;
       wait_cycles(40);
     end
 
+    check_release_phases();
+
     // a sweep runs to its end after the resets
     start_sweeps(8'hFF, 1'b1, EXPECT_ANY);
     check_training(8'hFF, 1, 1'b1);
@@ -1762,12 +1871,13 @@ module trn_top_tb;
     int entry;
     int guard;
 
-    // rst_reg_n alone while training goes on
+    // rst_reg_n alone, first before the sweeps and then while training goes on. The first access after
+    // the first reset is the START of the sweeps, whose address and data are not the values that the
+    // port's registers reset to, as the ID address is.
     set_traffic(20, 3);
     load_case("phase_reset");
     configure_case(0, 0);
     write_start_table();
-    start_sweeps(8'hFF, 1'b1, EXPECT_CASE);
     for (int point = 0; point < 4; point++) begin
       fork
         reg_access(1'b0, REG_ID, '0, data, completed);
@@ -1791,7 +1901,10 @@ module trn_top_tb;
       join
       if (completed && data != ID_VALUE)
         fail($sformatf("ID read across a register-port reset returned %08h", data));
-      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read in the first ck_reg cycle after rst_reg_n");
+      if (point == 0)
+        start_sweeps(8'hFF, 1'b1, EXPECT_CASE);
+      else
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read in the first ck_reg cycle after rst_reg_n");
       #100.0;
     end
     check_training(8'hFF, 1, 1'b1);
@@ -1853,6 +1966,39 @@ module trn_top_tb;
       fail($sformatf("ID read in test mode took %0.1f ns, so the register port did not run on ck_phy", latency));
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read after test mode");
     controller_hold = 1'b0;
+  endtask
+
+  // rst_reg_n alone cuts a map read that waits for the search of another channel, and the next access is
+  // a START in the first ck_reg cycle after the reset. The interface document has the cut read dropped and
+  // the START served normally.
+  task automatic run_reg_reset_map_read();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit completed;
+
+    set_traffic(2, 0);
+    load_case("eye_basic");
+    configure_case(0, 0);
+    write_start_table();
+    start_sweeps(8'h01, 1'b0, EXPECT_CASE);
+    wait_sweeps_ended(8'h01, 200000);
+    wait_cycles(4 * (PIPELINE_ALLOWANCE + 8));
+    reg_read_word(REG_STATUS, status);
+    if (!status[16])
+      fail($sformatf("STATUS %05h: the search of channel 0 is not running", status[16:0]));
+
+    fork
+      reg_access(1'b0, REG_MAP + 16'h1000 + 16'h0880, '0, data, completed);
+      begin
+        wait (reg_req);
+        #60.0;
+        register_reset(30.0);
+      end
+    join
+    if (completed)
+      fail("the map read waiting for the search completed across a register-port reset");
+    start_sweeps(8'hFE, 1'b0, EXPECT_CASE);
+    check_training(8'hFF, 1, 1'b1);
   endtask
 
   task automatic run_divider_phase();
@@ -1931,6 +2077,11 @@ module trn_top_tb;
     configure_case(0, 0);
     write_start_table();
 
+    // Channel 7 starts away from its case codes, and an update window during the other sweeps brings it back.
+    for (int dq = 0; dq < dq_count; dq++)
+      table_write(56 + dq, moved_entry(case_start[56 + dq]));
+    wait_codes(20000);
+
     // unlisted, write-only and read-only addresses
     reg_expect(REG_START, 32'h0, 32'hFFFF_FFFF, "START read");
     reg_expect(REG_LANE_CFG + 16'h0208, 32'h0, 32'hFFFF_FFFF, "LANE_CFG read");
@@ -1983,11 +2134,26 @@ module trn_top_tb;
     if (value[6:0] != 7'h7F || value[7])
       fail($sformatf("STATUS busy %02h during the retrain sweeps", value[7:0]));
     reg_write_word(REG_START, 32'h0000_0201);
+
+    // table writes for the idle channel 7 take an update window while the others sweep
+    for (int dq = 0; dq < dq_count; dq++)
+      table_write(56 + dq, case_start[56 + dq]);
+    wait_channel_codes(7, 20000);
+
+    // START among other accesses: channel 7 is idle and has both bits set, so it takes the 2-D sweep, and
+    // the bits of the busy channels 0, 1 and 3 are ignored.
+    prepare_sweep(7, 1'b0, EXPECT_CASE);
+    reg_expect(REG_TABLE + 16'(57 * 4), case_start[57], TABLE_BITS, "TABLE[57] before START");
+    reg_write_word(REG_START, 32'h0000_8289);
     reg_expect(REG_TABLE + 16'(26 * 4), case_start[26], TABLE_BITS, "TABLE[26] during its channel's sweep");
+    reg_read_word(REG_STATUS, value);
+    if (value[7:0] != 8'hFF)
+      fail($sformatf("STATUS busy %02h after START of 2-D 89 and phase 82 with channels 0 to 6 busy", value[7:0]));
     reg_write_word(REG_PASS_THRESHOLD, 32'(case_threshold));
     reg_expect(REG_PASS_THRESHOLD, 32'(case_threshold), 32'hFF, "PASS_THRESHOLD");
 
-    new_burst = min_of(case_burst + 2, 15);
+    // An odd burst length, and seeds with every bit opposite to their reset values.
+    new_burst = min_of(case_burst + 1, 15);
     new_dwell = case_dwell + 1;
     new_latency = max_of(4 * case_settle, case_read_latency - 8);
     lane_cfg(BROADCAST, CFG_READ_LATENCY, 32'(new_latency));
@@ -1995,12 +2161,10 @@ module trn_top_tb;
     lane_cfg(BROADCAST, CFG_DWELL, 32'(new_dwell));
     lane_cfg(BROADCAST, CFG_STEPS, 32'(case_ref_step * 16 + case_delay_step + 1));
     for (int dq = 0; dq < dq_count; dq++)
-      lane_cfg(BROADCAST, CFG_SEED + dq, 32'($urandom_range(32'h7FFF, 1)));
+      lane_cfg(BROADCAST, CFG_SEED + dq, 32'(15'h7FFF ^ (15'h0001 + 15'(dq) * 15'h0111)));
 
-    // table writes for the idle channel 7 take an update window while the others sweep
-    for (int dq = 0; dq < dq_count; dq++)
-      table_write(56 + dq, {4'h8, case_start[56 + dq][27:15], 7'(case_start[56 + dq][14:8] - 2),
-                            8'(case_start[56 + dq][7:0] + 5)});
+    // A read of the write-only DWELL address must leave every lane's DWELL as written.
+    reg_expect(REG_LANE_CFG + 16'(1 * 16'h100 + CFG_DWELL * 4), 32'h0, 32'hFFFF_FFFF, "LANE_CFG DWELL read");
 
     // map word of a point already written
     wait (command_count[0] >= 2 * dwell_active[0] + 2);
@@ -2018,14 +2182,18 @@ module trn_top_tb;
     if ((value & TABLE_BITS) != (case_start[1] & TABLE_BITS) && (value & TABLE_BITS) != (case_table[1] & TABLE_BITS))
       fail($sformatf("TABLE[1] during the searches is %08h, neither old nor new", value));
 
-    check_training(8'h7F, 1, 1'b1);
+    check_training(8'hFF, 1, 1'b1);
 
-    // the configuration written during the sweep applies to the next one
+    // The configuration written during the sweep applies to the next one. The device's seeds differ from
+    // the lanes' here, so the counts take every value and not only multiples of 4.
     window = window_slots(new_burst, case_settle);
     write_window(window);
     write_spacing(window, 0);
-    start_sweeps(8'h7F, 1'b1, EXPECT_ANY);
-    check_training(8'h7F, 2, 1'b0);
+    for (int c = 0; c < channel_count; c++)
+      for (int dq = 0; dq < dq_count; dq++)
+        seed_skew[c][dq] = 15'h2C5A ^ 15'(c * 8 + dq);
+    start_sweeps(8'hFF, 1'b1, EXPECT_ANY);
+    check_training(8'hFF, 2, 1'b0);
   endtask
 
   // MAIN
@@ -2044,8 +2212,10 @@ module trn_top_tb;
   task automatic initialize();
     default_lane_cfg();
     for (int c = 0; c < channel_count; c++) begin
-      for (int dq = 0; dq < dq_count; dq++)
+      for (int dq = 0; dq < dq_count; dq++) begin
         seed_active[c][dq] = cfg_seed[c][dq];
+        seed_skew[c][dq] = '0;
+      end
       rl_active[c] = 32;
       bl_active[c] = 2;
       dwell_active[c] = 4;
@@ -2078,6 +2248,7 @@ module trn_top_tb;
       handshake_prev[c] = 1'b0;
       last_handshake[c] = NEVER;
       grants_since_refresh[c] = 0;
+      exact_spacing[c] = 0;
       beat0_due[c] = 1'b0;
       beat0_cycle[c] = NEVER;
       beat1_due[c] = 1'b0;
@@ -2142,7 +2313,7 @@ module trn_top_tb;
     else if (test_name == "range_edge")
       run_two_d_case("range_edge", 2, 2);
     else if (test_name == "saturation")
-      run_two_d_case("saturation", 0, HOLD_PARKED);
+      run_saturation();
     else if (test_name == "phase_sweep")
       run_phase_sweep();
     else if (test_name == "slot_handshake")
@@ -2155,6 +2326,8 @@ module trn_top_tb;
       run_divider_phase();
     else if (test_name == "reg_during_training")
       run_reg_during_training();
+    else if (test_name == "reg_reset_map_read")
+      run_reg_reset_map_read();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_run();
