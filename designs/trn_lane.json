@@ -49,7 +49,8 @@
    "+test=warm_reset",
    "+test=reg_reset",
    "+test=divider_phase",
-   "+test=reg_during_training"
+   "+test=reg_during_training",
+   "+test=reg_reset_map_read"
   ]
  },
  "spec": "doc/specification.rst",

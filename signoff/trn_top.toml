@@ -85,9 +85,22 @@ output_ns = [0.0, 5.5]
 
 # FAULTS
 # The phase assertions behind the lane pins' multicycle paths must stop the bench when a lane
-# output leaves its clock's phase.
+# output leaves its clock's phase, and the START cases must fail on a late mask, on a phase sweep
+# from both bits and on a register request that outlives the port's reset.
 [[fault]]
 patch = "tests/faults/map_transfer_off_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_mask_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_both_bits_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reg_request_no_reset.patch"
 fails = "bench"
 
 

@@ -135,7 +135,11 @@ module trn_reg_file
           end
         end
         STATE_MAP: begin
-          if (map_done[map_channel]) begin
+          // A register-port reset withdraws the request while the read waits for a search, and
+          // the read is dropped so that the next request is served.
+          if (!access_valid) begin
+            state <= STATE_IDLE;
+          end else if (map_done[map_channel]) begin
             state <= STATE_DONE;
           end
         end
