@@ -338,18 +338,25 @@ set lane_pin_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arr
 set target [expr {$lane_pin_mean + $::env(TOP_LANE_CLOCK_LATENCY)}]
 puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps" $lane_pin_mean $target]
 
+# The PHY budgets at the top count from the top's own ck_phy registers. Their delay chain scales
+# less from SS to FF than the lanes' trees, so with the target met at SS they came 48 ps ahead of
+# the lanes' flops at FF, and the receive inputs missed hold there by 6.8 ps. They are set 25 ps
+# after the target at SS, which the command outputs' hold at SS can spare.
+set phy_offset 25.0
+
 set delay_buffers {}
 foreach {clock root loads} [list \
     ck_phy $phy_root [concat [list [$phy_root findITerm A]] $mux_inputs] \
     ck_half $half_gate [list [$half_gate findITerm CLK]] \
     ck_quarter $quarter_gate [list [$quarter_gate findITerm CLK]]] {
   lassign [$root getLocation] root_x root_y
+  set clock_target [expr {$target + ($clock eq "ck_phy" ? $phy_offset : 0.0)}]
   set mean [domain_mean $clock]
   set step 0.0
   set count 0
-  while {$target - $mean > $step / 2} {
+  while {$clock_target - $mean > $step / 2} {
     if {$step > 0.0} {
-      set batch [expr {max(1, round(($target - $mean) / $step))}]
+      set batch [expr {max(1, round(($clock_target - $mean) / $step))}]
     } else {
       set batch 1
     }
@@ -365,7 +372,7 @@ foreach {clock root loads} [list \
     set mean [domain_mean $clock]
     set step [expr {($mean - $previous) / $batch}]
     if {$count > 30} {
-      error "$clock still [format %.1f [expr {$target - $mean}]] ps early after $count delay buffers"
+      error "$clock still [format %.1f [expr {$clock_target - $mean}]] ps early after $count delay buffers"
     }
   }
   puts [format "%-10s %2d delay buffers, mean %.1f ps" $clock $count $mean]
