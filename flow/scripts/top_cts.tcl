@@ -235,14 +235,14 @@ foreach net $tree_roots {
 puts "Clock tree nets: $clock_nets"
 
 set before_tree [llength [$block getInsts]]
-# Leaf clusters are kept within 30 um. The default let one leaf buffer drive 80 fF of wire along a
-# map's edge, 90 ps later than the other leaves. The tree's buffers are placed where the tree wants
-# them and legalized afterwards: with the builder's own avoidance of the lanes and maps, level-5
-# buffers stayed near the middle of the band and drove leaves 200 um away, over 300 ps of slew at
-# SS and 100 ps late at map control 0.
+# The tree's buffers are placed where the tree wants them and legalized afterwards: with the
+# builder's own avoidance of the lanes and maps, level-5 buffers stayed near the middle of the band
+# and drove leaves 200 um away (135 ps of ck_quarter skew at SS). The builder also picks its own
+# leaf clusters: with at most 20 sinks in 30 um, the map controls' registers in the strip below
+# the maps kept 100 ps of skew, and 72 ps without those limits. Leaves left slow are split by the
+# clock slew pass that follows.
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $trunk_cell -root_buf $trunk_cell \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -apply_ndr none \
-  -no_obstruction_aware
+  -sink_clustering_enable -apply_ndr none -no_obstruction_aware
 set tree_cells [expr {[llength [$block getInsts]] - $before_tree}]
 
 set_propagated_clock [all_clocks]
