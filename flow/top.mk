@@ -201,23 +201,26 @@ $(TOP_BUILD)/reports/slot_groute.txt: $(TOP_BUILD)/5_1_groute_slow.odb scripts/s
 
 # FINAL CHECK
 # Setup and hold in both modes at both corners, slew and capacitance at the slow corner, and clock
-# pin slew at TT, all on the final extraction. The check fails the build.
+# pin slew at TT, all on the stage's own extraction. Every session runs, and the check fails when
+# any of them did. $(1) is the stage.
 TOP_CHECK_SESSIONS = flow_slow flow_fast flow_shift_slow flow_shift_fast
-$(TOP_BUILD)/reports/final_check.txt: $(TOP_BUILD)/6_5_eco_finish.odb flow/scripts/top_final_check.tcl flow/scripts/top_checks.tcl \
-                                      flow/scripts/top_clock_slew.tcl
-	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
-	rm -f $@
-	for session in $(TOP_CHECK_SESSIONS); do \
-	  mode=$${session%_*}; corner=$${session##*_}; \
-	  CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$< CHECK_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
-	    CHECK_REPORT=$(TOP_BUILD)/reports/final_check_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
-	    STAGE_CLOCKS='ck_phy ck_half ck_quarter ck_reg' \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final_check_$$session.log flow/scripts/top_final_check.tcl || exit 1; \
-	done
-	CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$< SLEW_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
-	  CLOCK_SLEW_REPORT=$(TOP_BUILD)/reports/final_check_clock_slew.txt \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final_check_clock_slew.log flow/scripts/top_clock_slew.tcl
-	cat $(TOP_BUILD)/reports/final_check_*.txt > $@
+TOP_CHECK_SCRIPTS = flow/scripts/top_final_check.tcl flow/scripts/top_checks.tcl flow/scripts/top_clock_slew.tcl
+
+define top_final_check
+( status=0; \
+  for session in $(TOP_CHECK_SESSIONS); do \
+    mode=$${session%_*}; corner=$${session##*_}; \
+    CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$(TOP_BUILD)/$(1).odb CHECK_SPEF=$(TOP_BUILD)/$(1).spef \
+      CHECK_REPORT=$(TOP_BUILD)/reports/check_$(1)_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
+      STAGE_CLOCKS='ck_phy ck_half ck_quarter ck_reg' \
+      $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/check_$(1)_$$session.log flow/scripts/top_final_check.tcl || status=1; \
+  done; \
+  CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$(TOP_BUILD)/$(1).odb SLEW_SPEF=$(TOP_BUILD)/$(1).spef \
+    CLOCK_SLEW_REPORT=$(TOP_BUILD)/reports/check_$(1)_clock_slew.txt \
+    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/check_$(1)_clock_slew.log flow/scripts/top_clock_slew.tcl || status=1; \
+  cat $(TOP_BUILD)/reports/check_$(1)_*.txt > $(TOP_BUILD)/reports/check_$(1).txt; \
+  exit $$status )
+endef
 
 $(TOP_BUILD)/%.odb: export STAGE_OPEN = flow/scripts/top_open_corners.tcl
 $(TOP_BUILD)/%.odb: export STAGE_OUTPUT = $@
@@ -240,10 +243,21 @@ $(TOP_BUILD)/%.odb: export STAGE_PRE_ROUTE = flow/scripts/top_trunk_rule.tcl
 TOP_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
                $(abspath $(TOP_LANE_VIEWS)/trn_lane.lef)
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_5_eco_finish.odb $(TOP_BUILD)/reports/final_check.txt \
+# The routed top is final when it passes the final check. Otherwise the ECO mends it, and the
+# ECO's result must pass.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) \
                         $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
-	for kind in def v spef; do cp $(TOP_BUILD)/6_5_eco_finish.$$kind $(TOP_BUILD)/final.$$kind; done
-	cp $< $@
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	rm -f $(TOP_BUILD)/reports/check_*
+	if $(call top_final_check,6_1_finish); then \
+	  stage=6_1_finish; \
+	else \
+	  $(MAKE) $(TOP_BUILD)/6_5_eco_finish.odb && $(call top_final_check,6_5_eco_finish) || exit 1; \
+	  stage=6_5_eco_finish; \
+	fi; \
+	for kind in def v spef; do cp $(TOP_BUILD)/$$stage.$$kind $(TOP_BUILD)/final.$$kind; done; \
+	echo $$stage > $(TOP_BUILD)/reports/final_stage.txt; \
+	cp $(TOP_BUILD)/$$stage.odb $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/trn_top/base
