@@ -1,18 +1,18 @@
 name,figure,value
 trn_lane,bench_grant_latency_half_cycles,3
 trn_lane,bench_map_search_cycles,270
-trn_lane,cell_area_um2,2206.8
-trn_lane,core_area_um2,4150.52
-trn_lane,die_area_um2,4434.19
+trn_lane,cell_area_um2,2222.12
+trn_lane,core_area_um2,4126.72
+trn_lane,die_area_um2,4414.36
 trn_lane,excepted_endpoints,0
 trn_lane,exceptions,4
-trn_lane,hold_slack_ns,0.006144
+trn_lane,hold_slack_ns,0.004808
 trn_lane,period_ns,0.941176
-trn_lane,power_mw,5.4181
-trn_lane,setup_slack_ns,0.169805
+trn_lane,power_mw,5.5146
+trn_lane,setup_slack_ns,0.147459
 trn_lane,synth_cells,11686
 trn_lane,timed_endpoints,12232
-trn_lane,wire_length_um,60895.6
+trn_lane,wire_length_um,64787.8
 trn_top,bench_grant_latency_half_cycles,3
 trn_top,bench_map_search_cycles,270
 trn_top,cell_area_um2,4039.75
