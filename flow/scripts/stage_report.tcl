@@ -8,8 +8,8 @@ proc stage_report {path clocks} {
       set paths [find_timing_paths -path_delay $delay -path_group $clock \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set total 0.0
-      foreach path $paths {
-        set total [expr {$total + [get_property $path slack]}]
+      foreach timing_path $paths {
+        set total [expr {$total + [get_property $timing_path slack]}]
       }
       set worst [lindex [find_timing_paths -path_delay $delay -path_group $clock] 0]
       set slack [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
