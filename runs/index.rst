@@ -208,3 +208,39 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 
      - 0 (drc, 236 windows; router 0)
      - top 27,159 cells, 46.3%; IR 1.10%; 7 pins over the slew limit at SS
+   * - Lane on the corrected outline
+     - 94b160d
+     - lane GDS
+     - own extraction SS: ck_phy +243.5, ck_half +440.2, ck_quarter +143.1
+     - 0
+     - own extraction SS +8.6
+     - 0
+     - 0 (router)
+     - lane 14,147 cells, 54.5% of a 145-pair core
+   * - Lane sign-off on the corrected outline
+     - a469265
+     - SIGNOFF PASS (26 checks)
+     - func SS +147.5, TT +216.9, FF +253.6; shift SS +4,489.8
+     - 0
+     - +4.8
+     - 
+     - 0 (drc)
+     - lane 54.864 x 80.460 um; IR 0.33% / 0.40%
+   * - Top on the corrected outline, first tree
+     - e0ca3a1
+     - global route, stopped on the stage's slew check
+     - GR SS: ck_quarter +70.8 before the check
+     - 0
+     - 
+     - 
+     - 
+     - ck_quarter skew 134.9 ps at SS; 31 pins over the slew limit, clock tree inputs up to 490 ps
+   * - Top on the corrected outline, tree without the builder's avoidance
+     - e076366
+     - routed, stopped by the final check
+     - own extraction SS: ck_phy +130.7, ck_half +162.0, ck_quarter +40.5, ck_reg +2,080.1
+     - 0
+     - own extraction FF -6.3 (460 PHY receive inputs)
+     - 0
+     - 0 (router)
+     - ck_quarter skew 51.0 ps at SS; slot overflow 0

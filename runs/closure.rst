@@ -1,0 +1,216 @@
+Closure on the corrected outline
+================================
+
+The lane was narrowed to 54.864 um and the top rebuilt around it, so that the die meets the
+91,000 um2 goal, and the items that the last top sign-off left open were mended in the flow
+itself. Figures are the flow's own unless a line names sign-off.
+
+Outline
+-------
+
+The lane is 54.864 x 80.460 um with a core of 145 row pairs (52.704 x 78.300 um). The lane build
+at 94b160d gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous outline (04b21b8)
+     - Corrected outline (94b160d)
+   * - Lane outline
+     - 62.208 x 71.280 um
+     - 54.864 x 80.460 um
+   * - Cell area after scan, share of the core
+     - 48%
+     - 1,977.5 um2, 47.9%
+   * - Routed utilization
+     - 53.7%
+     - 54.5%
+   * - Placed cells
+     - 13,842
+     - 14,147
+   * - Setup / hold at SS, flow extraction
+     - 
+     - +143.1 / +8.6 ps
+   * - Die
+     - 580.608 x 193.590 um (112,400 um2)
+     - 521.856 x 174.150 um (90,881 um2)
+
+The lane's receive inputs are now repaired in the flow against the lane's share of the block's
+60-ps hold budget (25 ps at SS, 32 ps at FF, derived in the specification's port budgets
+section). Hold repair after the tree found 517 endpoints and put in 645 buffers at SS; the routed
+cell area rose from 2,001 um2 at placement to 2,222 um2.
+
+Every top-edge pin of the lane now lies left of its map's halo. The floorplan check at the top,
+which holds those pins clear of any macro within 10 um above a lane, failed the previous outline
+with 348 findings (41 of a lane's 60 control pins under its map, for all eight lanes) and passes
+the new one. ``make top-floorplan-bad`` moves map 0 20 um to the left and is rejected with 110
+findings on lane 0.
+
+Slot between maps 3 and 4
+-------------------------
+
+A first placement of the new top, with the lane's placed views, and a trial global route
+(``scripts/slot_congestion.tcl``) gave 19 overflowing gcells, all over the right part of map 3,
+where the register port's top-edge group came down over the SRAM and only M5 and above were free::
+
+  Slot between maps 3 and 4: 257.616 to 302.128 um by 80.460 to 173.070 um (44.5 x 92.6 um)
+  Placement: 12541 cells, 72216 pins, cell area 1875.1 um2, 48.8% of the rows in the slot
+    overflow markers: 19 in the design, 0 in the slot
+
+The middle port group now lies over the slot, left of channel 4's own group, and each channel's
+group ends at its map's halo. On the real build, the slot report at placement and after the
+first global route of ``5_1_groute_slow`` read:
+
+.. list-table:: Slot between maps 3 and 4, top build
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Rows used
+     - M2 / M3 / M4 / M5 / M6 / M7 track use
+   * - Placement
+     - 13,805
+     - 54.1%
+     - 
+   * - First global route
+     - 14,535
+     - 57.2%
+     - 61.3 / 48.7 / 31.3 / 18.4 / 19.3 / 2.0%
+
+The first global route had no overflow anywhere (``Total ... 10.79% ... 0 / 0 / 0``); the previous
+outline kept about 90 overflowing gcells after three rounds of rip-up.
+
+Clock tree
+----------
+
+The first clock tree on the new outline had 134.9 ps of ck_quarter skew at SS (placement
+parasitics), with map control 0's registers 100 ps after the mean. The tree builder's own
+avoidance of the lanes and maps had left level-5 buffers near the middle of the band, driving
+leaves up to 220 um away; on global route their inputs read up to 490 ps of slew at SS::
+
+  clkbuf_5_11__f_ck_quarter/Y (BUFx12f)  26.05  4107.00
+  clkbuf_leaf_282_ck_quarter/Y (BUFx12f) 132.61 4239.61   (input slew 142 ps at SS)
+  clkbuf_leaf_12_ck_quarter/A   320.00  490.23 -170.23 (VIOLATED)
+
+Two trial trees from the same placement decided the first fix: with
+``-distance_between_buffers 60`` the skew stayed at 136 ps, and with ``-no_obstruction_aware`` it
+fell to 62 ps, with no tree input over 103 ps at SS. After the register file's RTL change the top
+was synthesized and placed again, and on that placement the same settings left 100 ps (the map
+controls' write-data registers in the strip below the maps, behind one long level-5 net). A
+repeater on that net, at the far end or halfway, changed nothing (max 494.9 against 493.7 ps),
+``-balance_levels`` changed nothing, and leaving the leaf clusters to the builder (no size or
+diameter limit) gave 71.5 ps:
+
+.. list-table:: Trial trees on the second placement, ck_quarter at SS, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Tree
+     - min / mean / max
+     - 99th percentile
+   * - 20 sinks in 30 um, without the builder's avoidance
+     - 392.6 / 415.5 / 493.7
+     - 476.8
+   * - the same with -balance_levels
+     - 392.6 / 415.5 / 493.7
+     - 476.8
+   * - clusters left to the builder
+     - 402.3 / 423.1 / 473.8
+     - 453.6
+
+The clock stage now builds the tree without the builder's avoidance and with its own clusters,
+adds a repeater on any tree net whose buffer inputs read over 150 ps at TT, splits any leaf whose
+clock pins read over 50 ps at TT, and fails above 60 ps.
+
+.. list-table:: Clock stage at SS, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Tree
+     - ck_quarter min / mean / max
+     - Skew
+     - Hold buffers at FF
+     - Worst clock pin at TT
+   * - Builder's avoidance
+     - 391.4 / 421.3 / 526.3
+     - 134.9
+     - 2,372
+     - 93.5
+   * - Without it, one leaf split twice
+     - 396.1 / 417.3 / 447.2
+     - 51.0
+     - 702
+     - 53.8 (lane clock pin)
+
+Slew and hold by mode in the flow
+---------------------------------
+
+The first global route session repairs slew and capacitance with 30% and 20% of margin, twice,
+and fails the stage on any violation left at SS. Without the second round 31 pins were left over
+the limit on the first try (the clock tree inputs above, and five signal pins by up to 1.9 ps).
+Then hold is repaired in the flow's own constraints and in its shift constraints at each corner:
+
+.. list-table:: Global route sessions
+   :header-rows: 1
+
+   * - Session
+     - Repair
+     - Worst setup / hold after (ps)
+   * - 5_1 flow, SS
+     - 637 slew buffers in 320 nets, 66 resized, 2 more in the second round; no setup or hold
+       violation
+     - ck_quarter +62.9 / +18.6, ck_phy +95.0 / +38.5
+   * - 5_2 flow, FF
+     - 600 hold buffers for 431 endpoints
+     - ck_quarter +185.0 / +9.9
+   * - 5_3 shift, FF
+     - 202 hold buffers for 55 endpoints
+     - ck_phy +3,909.3 / +11.5
+   * - 5_4 shift, SS
+     - 1 hold buffer
+     - ck_phy +3,614.0 / +15.0
+
+Second build of the top
+-----------------------
+
+After the register file's RTL change (dff44b7) the top was synthesized and built again (23,770
+cells at synthesis). The clock stage with the builder's own clusters gave 73.5 ps of ck_quarter
+skew at SS on placement parasitics, and the global-route sessions then read:
+
+.. list-table:: Global route sessions, second build (522b3f7)
+   :header-rows: 1
+
+   * - Session
+     - Repair
+     - After
+   * - 5_1 flow, SS
+     - slew repair twice, setup, hold; 0 slew and 0 capacitance violations; 30 overflowing gcells
+       after ten rounds (2 on horizontal layers)
+     - setup ck_quarter +21.8, ck_phy +120.6; hold +11.5 ps
+   * - 5_2 flow, FF
+     - 2,603 hold endpoints, 1,977 buffers, RSZ-0064 (not all repaired)
+     - ck_quarter hold -20.5 ps on 1,269 endpoints
+   * - 5_3 shift, FF
+     - 1,525 hold endpoints, 288 buffers, RSZ-0064
+     - ck_quarter hold -20.5 ps on 1,269 endpoints
+   * - 5_4 shift, SS
+     - 1 hold buffer
+     - hold +16.3 ps
+
+The fast stage first stopped in its own report: the shared stage report's loop over failing paths
+overwrote the name of its report file. The loop variable was renamed; the slow global-route
+database of that build was kept with ``make -o``, since the fix changes only the report.
+
+The 1,269 misses are the PHY code outputs, which the top cannot pad because each port lies on
+its lane pin::
+
+  Startpoint: u_lane_7 (rising edge-triggered flip-flop clocked by ck_phy)
+  Endpoint: phy_code[1321] (output port clocked by ck_quarter)
+   179.62  293.09 ^ u_lane_7/phy_code[89] (trn_lane)
+   73.09  306.08 ^ clkbuf_leaf_13_ck_quarter_split2/Y (BUFx12f_ASAP7_75t_L)
+    0.35  306.43 ^ u_map_ctl_3.ram_wd[101]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         -20.51   slack (VIOLATED)
+
+The output delay counts from the ck_quarter register nearest the mean at every corner. That
+register hangs on a leaf that the clock slew pass had split, with the copy placed at the middle of
+its half and so on a long input wire: it reads 306 ps at FF against a mean of 275 ps. The pass
+now keeps the leaf's buffer in place and puts the copy halfway to its half.
