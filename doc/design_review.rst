@@ -285,3 +285,32 @@ and the run that covers an item gives its commit in its run record.
        the estimates kept as the first figures.
      - Size check of sign-off at both levels (``signoff run signoff/trn_lane.toml --only size``
        and the same for trn_top).
+   * - CL-7
+     - On the corrected outline the tree builder's own avoidance of the lanes and maps left
+       level-5 buffers near the middle of the band, driving leaves up to 220 um away: 134.9 ps of
+       ck_quarter skew at SS and up to 490 ps of slew at leaf inputs on global route.
+     - Serious
+     - The tree is built without the builder's avoidance and with the builder's own leaf clusters
+       (trial trees in the run record Closure on the corrected outline).
+     - Clock stage report of ``make top-cts``, and skew across the hierarchy
+       (``make timing-checks``).
+   * - CL-8
+     - The PHY budgets at the top count from the top's own ck_phy registers, whose delay chain
+       scales less from SS to FF than the lanes' trees: balanced at SS, they came 48 ps ahead of
+       the lanes' flops at FF, and 460 receive inputs missed hold there by up to 6.3 ps.
+     - Serious
+     - The top's ck_phy registers are set 25 ps after the lanes' flops at SS.
+     - Final check of ``make top-final``.
+   * - CL-9
+     - A map read cut by rst_reg_n alone, while it waited for a search, left the register file
+       in its map state; the next access (a START) was acknowledged and not performed.
+     - Serious
+     - The register file drops a map read whose request the register port withdraws.
+     - test=reg_reset_map_read in every bench run.
+   * - CL-10
+     - The PHY code outputs count from the ck_quarter register nearest the mean at every corner.
+       A leaf that the clock slew pass had split put such a register behind a long input wire,
+       31 ps after the mean at FF, and 1,269 code outputs missed hold there by up to 20.5 ps.
+     - Serious
+     - The split keeps the leaf's buffer in place and puts the copy halfway to its half.
+     - Final check of ``make top-final``.
