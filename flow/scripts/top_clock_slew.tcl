@@ -98,8 +98,9 @@ if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
   write_db $::env(CLOCK_SLEW_OUTPUT)
 } elseif {$::env(CLOCK_SLEW_ACTION) eq "repair"} {
   # A leaf over the target is split: a copy of its buffer, on the same input, takes the sinks on
-  # the far side of the sinks' median. The slow leaves are long wires, which a larger driver does
-  # not mend. Trunk buffers are FIRM and are only reported.
+  # the far side of the sinks' median, and each buffer moves to the middle of its own half. The
+  # slow leaves are long wires, which a larger driver does not mend. Trunk buffers are FIRM and
+  # are only reported.
   set block [ord::get_db_block]
   set split 0
   set round $::env(CLOCK_SLEW_PASS)
@@ -135,16 +136,13 @@ if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
       disconnect_pin $sta_net [lindex $sink 2]
       connect_pin $copy_net [lindex $sink 2]
     }
-    # The copy stands halfway between the leaf's buffer and the middle of its half, so that its
-    # input wire from the level above stays short. Placed at the middle of its half, a copy's input
-    # wire made its registers 31 ps late at FF against the mean, and one of them became the
-    # reference of the PHY code outputs.
     set copy [$block findInst $copy_name]
-    lassign [$driver getLocation] driver_x driver_y
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-    $copy setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-    $copy setPlacementStatus PLACED
+    foreach inst [list $driver $copy] group [list $near $far] {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
     puts [format "Clock net %s: %.1f ps at %s, split into %d and %d sinks" $net {*}[lrange $entry 0 1] \
       [llength $near] [llength $far]]
     incr split
