@@ -312,5 +312,7 @@ and the run that covers an item gives its commit in its run record.
        A leaf that the clock slew pass had split put such a register behind a long input wire,
        31 ps after the mean at FF, and 1,269 code outputs missed hold there by up to 20.5 ps.
      - Serious
-     - The split keeps the leaf's buffer in place and puts the copy halfway to its half.
+     - Open. Keeping the leaf's buffer in place with the copy halfway to its half left a leaf at
+       89.3 ps of clock slew at TT, which the clock stage rejects; the split went back. The mend
+       lies in a split whose copies keep both wires short, or in output hold margin in the lane.
      - Final check of ``make top-final``.

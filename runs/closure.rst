@@ -212,5 +212,26 @@ its lane pin::
 
 The output delay counts from the ck_quarter register nearest the mean at every corner. That
 register hangs on a leaf that the clock slew pass had split, with the copy placed at the middle of
-its half and so on a long input wire: it reads 306 ps at FF against a mean of 275 ps. The pass
-now keeps the leaf's buffer in place and puts the copy halfway to its half.
+its half and so on a long input wire: it reads 306 ps at FF against a mean of 275 ps. A third
+build kept the leaf's buffer in place and put the copy halfway to its half; the leaf under map
+control 0 then still read 89.3 ps at TT after two splits, and the clock stage stopped on its own
+check::
+
+  Clock pin slew at TT: worst 89.3 ps at u_map_ctl_0.write_pending$_SDFFE_PN0P_/CLK on clknet_leaf_13_ck_quarter
+
+The split went back to the copy at the middle of its half. The PHY code outputs' reference at FF
+is open: the mend lies in a split whose copies keep both their wires short, or in hold margin on
+the lane's code outputs. The top of the corrected outline has no final database, so the top's
+sign-off, the flat timing, the crossing-arrival report, the hand-off views and the pin-order file
+have not been run on it; ``doc/trn_top_pins.csv`` and ``runs/crossing_arrivals.rst`` are still from
+the previous outline.
+
+Not done
+--------
+
+- The top's sign-off on the corrected outline, and ``make signoff`` from a clean checkout.
+- The own checks on the corrected outline's top: flat timing, clock arrivals, insertion and skew,
+  Vt mix of the whole block, scan shift through the top's chains, four-state reset on the final
+  netlists.
+- The hand-off views, pin-order file and crossing report of the corrected outline; their scripts
+  and checks ran on the previous outline's final databases.
