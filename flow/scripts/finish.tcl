@@ -22,5 +22,10 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $final.spef
-read_spef $final.spef
+# The top reads its constraints with the tree once parasitics are in place.
+if {[llength [info procs read_tree_constraints]]} {
+  read_tree_constraints [list read_spef $final.spef]
+} else {
+  read_spef $final.spef
+}
 stage_report $::env(STAGE_REPORTS)/[file rootname [file tail $::env(STAGE_OUTPUT)]].txt $::env(STAGE_CLOCKS)

@@ -14,7 +14,7 @@ source $::env(STAGE_OPEN)
 source flow/scripts/eco_procs.tcl
 
 remove_fillers
-read_spef $::env(ECO_SPEF)
+read_tree_constraints [list read_spef $::env(ECO_SPEF)]
 
 proc hold_slack {pin} {
   set worst ""

@@ -13,7 +13,7 @@ source flow/scripts/eco_procs.tcl
 remove_fillers
 eco_snapshot $::env(ECO_SNAPSHOT)
 set masters_before [eco_masters]
-estimate_parasitics -placement
+read_tree_constraints {estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -5,7 +5,7 @@ set input_db $::env(STAGE_INPUT)
 set ::top_mode $::env(CHECK_MODE)
 source $::env(STAGE_OPEN)
 source flow/scripts/top_checks.tcl
-read_spef $::env(CHECK_SPEF)
+read_tree_constraints [list read_spef $::env(CHECK_SPEF)]
 
 set name [file rootname [file tail $::env(CHECK_REPORT)]]
 set report [open $::env(CHECK_REPORT) w]
