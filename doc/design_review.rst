@@ -312,7 +312,12 @@ and the run that covers an item gives its commit in its run record.
        A leaf that the clock slew pass had split put such a register behind a long input wire,
        31 ps after the mean at FF, and 1,269 code outputs missed hold there by up to 20.5 ps.
      - Serious
-     - Open. Keeping the leaf's buffer in place with the copy halfway to its half left a leaf at
-       89.3 ps of clock slew at TT, which the clock stage rejects; the split went back. The mend
-       lies in a split whose copies keep both wires short, or in output hold margin in the lane.
-     - Final check of ``make top-final``.
+     - Fixed in the flow (45d6ecb). The register was picked when the SDC was read, before any
+       parasitics; read after the global-route estimates, as sign-off reads it after extraction,
+       the pick sits at the mean and the code outputs have +16.4 ps at FF on the same database.
+       Every session after the clock stage now sets parasitics, reads the SDC with the tree, and
+       sets them again. Keeping the leaf's buffer in place with the copy halfway to its half had
+       left a leaf at 89.3 ps of clock slew at TT, and went back. The lane's sessions keep the old
+       order (2.9 ps on its receive inputs at FF; its sign-off passes), listed as open.
+     - Final check of ``make top-final``; run record Closure on the corrected outline, section
+       Constraints read after parasitics.

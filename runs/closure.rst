@@ -219,12 +219,116 @@ check::
 
   Clock pin slew at TT: worst 89.3 ps at u_map_ctl_0.write_pending$_SDFFE_PN0P_/CLK on clknet_leaf_13_ck_quarter
 
-The split went back to the copy at the middle of its half. The PHY code outputs' reference at FF
-is open: the mend lies in a split whose copies keep both their wires short, or in hold margin on
-the lane's code outputs. The top of the corrected outline has no final database, so the top's
-sign-off, the flat timing, the crossing-arrival report, the hand-off views and the pin-order file
-have not been run on it; ``doc/trn_top_pins.csv`` and ``runs/crossing_arrivals.rst`` are still from
-the previous outline.
+The split went back to the copy at the middle of its half.
+
+Constraints read after parasitics
+---------------------------------
+
+The register nearest the mean was the wrong one for a reason outside the tree. The SDC picks the
+reference register (``at_mean_arrival``) when it is read, from the arrivals that the session has
+at that moment. Sign-off reads the SDC after extraction. Every session of the top's flow after the
+clock stage read it right after the database, before any parasitics, so the pick counted no wire
+delay. On the second build's fast global-route database (``5_2_groute_fast``) at FF, two scratch
+sessions differ only in the order of the SDC and the global-route estimates:
+
+.. list-table:: One database, two read orders (FF, flow constraints)
+   :header-rows: 1
+
+   * - Read order
+     - ck_quarter reference
+     - Worst hold, PHY code outputs
+     - Worst hold, design
+   * - SDC, then estimates (the flow until 45d6ecb)
+     - ``u_map_ctl_3.ram_wd[101]``, 306.4 ps
+     - -20.5 ps (1,269 endpoints)
+     - -20.5 ps
+   * - Estimates, then SDC (as sign-off)
+     - ``u_map_ctl_6.ram_wd[91]``, at the mean of 275.2 ps
+     - +16.4 ps
+     - +1.5 ps
+
+The flow now reads the SDC with the tree only once the session's parasitics are in place, and
+sets them once more after it, because a load that the SDC sets after them is timed wrongly until
+they are read again (``read_tree_constraints`` in the top's session script; global-route, finish,
+final-check and ECO sessions). The split leaf stays as the clock stage builds it; the lane's code
+outputs keep their budget.
+
+The lane's own sessions read their SDC in the same order. On the lane's final database at FF,
+reading the SDC before the SPEF moves the receive inputs' hold by 2.9 ps (+7.7 ps against +4.9 ps
+with the SPEF first), so the lane's flow saw those inputs 2.9 ps better than sign-off does. The
+lane's sign-off reads them at +4.8 ps and passes; the lane's sessions were not changed, because
+that rebuilds the signed-off lane. It is listed as open below.
+
+Fourth build of the top
+-----------------------
+
+The fourth build (45d6ecb) starts from the second build's placement with the clock stage as
+committed at 29f2b12:
+
+.. list-table:: Global route sessions, fourth build (45d6ecb)
+   :header-rows: 1
+
+   * - Session
+     - Repair
+     - Worst setup / hold after (ps)
+   * - 5_1 flow, SS
+     - 447 slew buffers in 222 nets, 36 resized, 5 more in the second round; 10 hold buffers
+     - ck_quarter +22.6 / +11.1, ck_phy +122.1 / +20.4
+   * - 5_2 flow, FF
+     - 1,233 hold buffers for 858 endpoints (second build: 2,603 endpoints, RSZ-0064)
+     - ck_quarter +121.0 / +9.2, ck_phy +256.3 / +10.4
+   * - 5_3 shift, FF
+     - 326 hold buffers for 164 endpoints
+     - ck_quarter hold +10.0, ck_phy hold +10.4
+   * - 5_4 shift, SS
+     - 1 hold buffer
+     - ck_quarter hold +28.6; 0 slew and 0 capacitance violations
+
+Detailed routing took 24 min 40 s on 8 threads and ended with 0 violations. The final check of
+``6_1_finish`` on its own extraction failed on three endpoints and one pin::
+
+  flow       fast  ck_phy     hold  worst     -1.0 ps  failing endpoints 1
+    worst path u_slot_3.request_q$_SDFF_PN0_/QN -> u_clock_reset.u_divider.phase_half$_DFF_P_/SI
+  flow       fast  ck_quarter hold  worst     -5.5 ps  failing endpoints 1
+    worst path u_search.center_word[24]$_DFFE_PP_/QN -> u_search.table_word[24]$_DFF_P_/D
+  flow       slow  ck_phy     hold  worst     -2.3 ps  failing endpoints 1
+  cfg_half_right_cfg_data_12_6401/A     320.00  321.09   -1.09 (VIOLATED)
+
+Clock pin slew at TT was 54.9 ps. The ECO then ran: the four plan sessions asked for 28 hold
+buffers at FF in each mode and 1 at SS (58 plan lines, 28 buffers after merging by pin); the
+routing session repaired 7 slew violations on placement estimates with 7 buffers; detailed routing
+took 15 min 32 s and ended with 0 violations. The final check of ``6_5_eco_finish`` passed in
+every session:
+
+.. list-table:: Final check of the fourth build (flow's extraction, ``6_5_eco_finish``)
+   :header-rows: 1
+
+   * - Session
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - flow, SS
+     - ck_phy +127.5, ck_half +33.2, ck_quarter +71.3, ck_reg +2,094.2
+     - ck_phy +28.8, ck_half +32.4, ck_quarter +31.9, ck_reg +37.4
+   * - flow, FF
+     - ck_phy +294.3, ck_half +289.0, ck_quarter +174.0
+     - ck_phy +13.7, ck_half +11.5, ck_quarter +5.0, ck_reg +12.2
+   * - flow_shift, SS
+     - ck_phy +3,581.1
+     - ck_phy +17.2, ck_half +32.4, ck_quarter +31.9
+   * - flow_shift, FF
+     - ck_phy +3,897.9
+     - ck_phy +9.0, ck_half +11.5, ck_quarter +5.0
+
+Slew and capacitance at SS: 0 violations in both modes. Clock pin slew at TT: 54.9 ps at
+``u_search.ring_center[372]``. The routed top has 28,575 cells of its own (6,317 buffers, SLVT
+4.4%). The whole fourth build, from the clock stage to the final check of the ECO, took about
+1 h 40 min at eight threads, including one restart described below.
+
+A recursive make does not inherit ``-o``: when the final check first failed, the ECO's own make
+found the lane's stamps stale (the shared stage report had changed) and began to rebuild the lane.
+It was stopped after the lane's two clock repair stages; the lane's later stamps were written
+again from the unchanged databases, and a make of the lane's GDS with the flow's commands replaced
+by ``false`` then ran nothing.
 
 Not done
 --------
