@@ -100,12 +100,12 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	rm -f $(TOP_BUILD)/reports/cts_clocks.txt
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/scripts/top_cts.tcl
 	cp $(TOP_BUILD)/cts/4_0_tree.odb $(TOP_BUILD)/cts/4_0_slew_0.odb
-	for pass in 1 2 3 4 5; do \
+	for pass in 1 2 3; do \
 	  CLOCK_SLEW_ACTION=repair CLOCK_SLEW_PASS=$$pass CLOCK_SLEW_INPUT=$(TOP_BUILD)/cts/4_0_slew_$$((pass - 1)).odb \
 	    CLOCK_SLEW_OUTPUT=$(TOP_BUILD)/cts/4_0_slew_$$pass.odb \
 	    $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_$$pass.log flow/scripts/top_clock_slew.tcl || exit 1; \
 	done
-	cp $(TOP_BUILD)/cts/4_0_slew_5.odb $(TOP_BUILD)/cts/4_0_slew.odb
+	cp $(TOP_BUILD)/cts/4_0_slew_3.odb $(TOP_BUILD)/cts/4_0_slew.odb
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_hold.log flow/scripts/top_cts_hold.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_setup.log flow/scripts/top_cts_setup.tcl
 	for corner in slow fast; do \

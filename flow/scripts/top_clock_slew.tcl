@@ -97,23 +97,17 @@ if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
   puts "Clock tree repeaters: $repeaters"
   write_db $::env(CLOCK_SLEW_OUTPUT)
 } elseif {$::env(CLOCK_SLEW_ACTION) eq "repair"} {
-  # A net over its target is split: a copy of its buffer, on the same input, takes the sinks on
+  # A leaf over the target is split: a copy of its buffer, on the same input, takes the sinks on
   # the far side of the sinks' median, and each buffer moves to the middle of its own half. The
-  # slow nets are long wires, which a larger driver does not mend. Trunk buffers are FIRM and are
-  # only reported.
-  #
-  # Passes 2 and 3 split leaves whose clock pins read over the target. Each copy is one more load
-  # on the tree net above, and on the fourth build the net above three split leaves drove 21
-  # leaf buffers and read 239 ps at TT on extraction (171 ps on placement estimates, after pass 1
-  # had judged it): its leaves came up to 84 ps after the top's mean at SS, and ck_quarter skew
-  # across the hierarchy reached 133.6 ps against 100. Passes 4 and 5 therefore split every tree
-  # net whose buffer loads read over 90 ps at TT on placement estimates, which extraction read up
-  # to 1.8 times higher on those nets.
+  # slow leaves are long wires, which a larger driver does not mend. Trunk buffers are FIRM and
+  # are only reported.
   set block [ord::get_db_block]
   set split 0
   set round $::env(CLOCK_SLEW_PASS)
-  proc split_net {net entry round} {
-    upvar block block
+  dict for {net entry} $leaves {
+    if {[lindex $entry 0] <= $target} {
+      continue
+    }
     set sta_net [get_nets $net]
     set driver_pin [get_pins -of_objects $sta_net -filter "direction == output"]
     set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
@@ -125,7 +119,7 @@ if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
     if {[llength $driver_pin] != 1 || [$driver getPlacementStatus] eq "FIRM" || [llength $sinks] < 2 ||
         ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       puts [format "Clock net %s: %.1f ps at %s, left as it is" $net {*}[lrange $entry 0 1]]
-      return 0
+      continue
     }
     set sinks [lsort -integer -index 0 $sinks]
     set half [expr {[llength $sinks] / 2}]
@@ -151,41 +145,11 @@ if {$::env(CLOCK_SLEW_ACTION) eq "repair" && $::env(CLOCK_SLEW_PASS) == 1} {
     }
     puts [format "Clock net %s: %.1f ps at %s, split into %d and %d sinks" $net {*}[lrange $entry 0 1] \
       [llength $near] [llength $far]]
-    return 1
-  }
-
-  if {$round <= 3} {
-    set candidates $leaves
-    set net_target $target
-  } else {
-    # The tree nets, each with its worst buffer load.
-    set candidates [dict create]
-    foreach inst [get_cells clkbuf_*] {
-      set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-      if {$net eq ""} {
-        continue
-      }
-      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {![string match clkbuf_* [get_full_name [get_cells -of_objects $pin]]]} {
-          continue
-        }
-        set slew [pin_slew $pin]
-        set name [get_full_name $net]
-        if {![dict exists $candidates $name] || [lindex [dict get $candidates $name] 0] < $slew} {
-          dict set candidates $name [list $slew [get_full_name $pin]]
-        }
-      }
-    }
-    set net_target 90.0
-  }
-  dict for {net entry} $candidates {
-    if {[lindex $entry 0] > $net_target} {
-      incr split [split_net $net $entry $round]
-    }
+    incr split
   }
   detailed_placement
   global_connect
-  puts "Clock nets split: $split"
+  puts "Clock leaves split: $split"
   write_db $::env(CLOCK_SLEW_OUTPUT)
 } else {
   set file [open $::env(CLOCK_SLEW_REPORT) w]
