@@ -321,3 +321,29 @@ and the run that covers an item gives its commit in its run record.
        order (2.9 ps on its receive inputs at FF; its sign-off passes), listed as open.
      - Final check of ``make top-final``; run record Closure on the corrected outline, section
        Constraints read after parasitics.
+   * - CL-11
+     - ck_quarter skew across the hierarchy was 133.6 ps at SS and 107.1 ps at FF on the fourth
+       build, against 100 ps. The clock slew pass split slow leaves after it had judged the tree
+       nets, and each copy became one more load on the net above: one tree net drove 21 leaf
+       buffers, read 239 ps of slew at TT on extraction, and its leaves came up to 84 ps after the
+       top's mean at SS.
+     - Serious
+     - Open. Two more passes that split every tree net whose buffer loads read over 90 ps at TT
+       on placement estimates, after the leaf splits, brought the skew across the hierarchy to
+       90.8 ps at SS and 71.3 ps at FF on the fifth build's routed top, but that top read 65.9 ps
+       of clock slew at TT on one ck_phy register, which the flow has no routed step to mend, and
+       the change was reverted (2d128af) so that the signed-off fourth build stays reproducible.
+     - Skew across the hierarchy (``make timing-checks``); run record Closure on the corrected
+       outline, section Fifth build.
+   * - CL-12
+     - Flat timing of the fourth build missed hold at SS on phy_sync into a top ck_phy register
+       (-5.3 ps in func, -4.7 ps in shift). The top alone times phy_sync from its own ck_phy
+       registers, which CL-8 set 30.9 ps after the block's mean at SS; the register port in shift
+       has the same offset, larger than the 17.9 ps from which its flow budget was derived.
+     - Serious
+     - Open. Flow budgets of 20 ps at SS and 60 ps at FF for phy_sync, and -40 ps at SS and 0 at
+       FF for the reg_* inputs in shift, derived from the fourth build's flat arrivals, gave
+       +13.6 ps of flat hold at SS in func on the fifth build; they were reverted with CL-11. The
+       register port's scan input in shift (-4.5 ps flat at SS on the fourth build) needs a budget
+       of its own.
+     - Flat timing (``make timing-checks``).

@@ -155,8 +155,9 @@ Clocks
   and ck_phy also clocks the register port's flops. ck_reg then reaches no register.
 - The port budgets below count from the mean clock arrival at the port registers, not from the
   clock port. The insertion from ck_phy to the flops is allowed 600 ps, and 715 ps for ck_half and
-  ck_quarter. In the previous layout it was at most 418.6, 423.2 and 439.6 ps at SS (run record
-  Top sign-off and ECO). The timing models carry it in their arcs.
+  ck_quarter. On the corrected outline's signed-off layout (fourth build) it is at most 448.7,
+  436.4 and 517.5 ps at SS in flat timing (run record Closure on the corrected outline). The
+  timing models carry it in their arcs.
 
 
 Start-up and resets
@@ -350,9 +351,9 @@ The block has one supply, VDD and VSS. The lanes take it on their M6 pins from t
 and M9 straps, and the chip connects to the M9 straps.
 
 - The static IR-drop limit is 3% of the supply per rail inside the block, shared as 1.5% for a
-  lane and 1.5% for the top, because the drops of the two levels add. In the previous layout the
-  top had 1.10% and the lane 0.32% (run record Top sign-off and ECO, run record Lane clock tree
-  and routing).
+  lane and 1.5% for the top, because the drops of the two levels add. On the corrected outline
+  the top has 1.21% and the lane 0.33% (VDD) and 0.40% (VSS) in sign-off (run record Closure on
+  the corrected outline).
 - The budget starts at the block's M9 straps, and the chip's own drop up to them is not part of
   it.
 - Timing uses each corner's libraries at their own supply (0.63 V at SS) with 5% early and late

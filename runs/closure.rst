@@ -330,12 +330,137 @@ It was stopped after the lane's two clock repair stages; the lane's later stamps
 again from the unchanged databases, and a make of the lane's GDS with the flow's commands replaced
 by ``false`` then ran nothing.
 
+Sign-off of the fourth build
+----------------------------
+
+``signoff run signoff/trn_top.toml --record -j 12`` ran on the fourth build's final database
+(3649ae2 for the layout, fd5c13f at the end of the run) in 53 min. It ended in SIGNOFF FAIL with
+27 checks passed. ``parasitics`` and ``electrical`` failed only on the two 'tool:' rows, and
+``exceptions`` failed on a fault of the run itself: the SDC was edited in the working tree while
+the run went on (for the fifth build below), so the check read its comments from a file whose
+lines had moved, and reported five exceptions without a reason at lines that hold none::
+
+  FAIL  exceptions   2 of 3 items passed, 2895 s
+          fail reasons: 5 of 20 exceptions have no reason (...): set_max_delay at flow/sdc/trn_top.sdc:145 from flow/sdc/trn_top.sdc:141, ...
+
+The timing sessions had read the committed SDC before the edit. ``signoff run
+signoff/trn_top.toml --only exceptions`` on the same database from a clean checkout of fd5c13f
+passed (3 of 3 items, 61 min at two cores). The whole run was then made again from a clean tree
+with ``--record`` at 2d128af, which holds the
+fourth build's flow and SDC: SIGNOFF OPEN, 28 checks passed, ``parasitics`` and ``electrical``
+open on their 'tool:' rows and nothing else failing, in 55 min 28 s at twelve threads. Its
+figures equal the first run's, except the bench's Verilator time (26.4 s against 23.4 s, with a
+top build beside it), and stand in ``runs/signoff.csv``. The first run's figures:
+
+.. list-table:: Top sign-off of the fourth build (figures from sign-off's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func SS / TT / FF
+     - +33.2 / +135.5 / +174.0 ps
+   * - Setup WNS, shift SS / TT / FF
+     - +3,581.1 / +3,787.5 / +3,897.9 ps
+   * - Hold, func SS / TT / FF
+     - +28.8 / +14.2 / +5.0 ps
+   * - Hold, shift SS / TT / FF
+     - +17.2 / +14.2 / +5.0 ps
+   * - Clock slew at TT
+     - 54.9 ps
+   * - Clock skew (sign-off's figure), port registers from their mean
+     - 119.9 ps, 29.5 ps
+   * - IR drop
+     - 1.21% (8.5 mV)
+   * - DRC, LVS, routing
+     - 0 violations, LVS 7 of 7, 0 router violations
+   * - Die area (goal at most 91,000 um2)
+     - 90,881 um2
+
+Own checks on the fourth build
+------------------------------
+
+``make sim-checks`` passed: scan shift through the lane's four chains and the top's 36 chains, the
+four-state reset in RTL and in the final netlists, and the divider phase of all nine dividers.
+``make timing-checks`` on sign-off's netlists and extraction failed two of its checks:
+
+- Flat timing: hold at SS missed by 5.3 ps in func and 4.7 ps in shift, on phy_sync into
+  ``u_clock_reset.sync_a`` (and in shift by 4.5 ps on ``scan_in[35]`` into the register port's ``access_wdata[6]``).
+  phy_sync runs into a top ck_phy register, which the top alone times from its own ck_phy
+  registers; these stand 30.9 ps after the block's mean at SS (441.4 against 410.5 ps), since the
+  top's ck_phy registers are set 25 ps later for the receive inputs' hold at FF (CL-8). FF passed
+  (hold +5.0 ps), as did setup everywhere (+25.7 ps at SS in func).
+- Skew across the hierarchy: ck_quarter spread 133.6 ps at SS and 107.1 ps at FF against 100 ps,
+  from ``u_lane_5/u_sweep_seq.delay_offset[4]`` (383.9 ps) to ``u_search.ring_center[372]``
+  (517.5 ps). Only 40 of the top's 5,586 ck_quarter registers lie above 480 ps at SS, all on
+  four leaves under one tree net, ``clknet_4_7_0_ck_quarter``, whose buffer loads read 239 ps of
+  slew at TT on extraction and 171 ps on the clock stage's placement estimates. It drove 21 leaf
+  buffers: the leaf splits of the clock slew pass had added their copies to it after the pass
+  that repeats slow tree nets had judged it.
+
+Clock arrivals at the crossing flops passed at SS and FF, as did the Vt mix (whole block 15.1%
+SLVT, top's own cells 4.4%, lane 17.8%), the lane's utilization (54.5%) and the channels
+(10.368 um).
+
+Fifth build (tried, reverted)
+-----------------------------
+
+Two flow changes answered the two misses of the fourth build's own checks (commit 6c51362):
+
+- The clock stage got two more slew passes, after the leaf splits, that split every tree net
+  whose buffer loads read over 90 ps at TT on placement estimates (five nets in the fourth pass,
+  one in the fifth).
+- The flow's constraints gave phy_sync 20 ps at SS and 60 ps at FF, and the reg_* inputs in shift
+  -40 ps at SS and 0 at FF, from the fourth build's flat arrivals (the top's ck_phy registers
+  30.9 ps after the block's mean at SS and 15.7 ps before it at FF, and 5 ps for flat against
+  block-alone hold).
+
+Synthesis and placement came out bit for bit as in the fourth build. The results, with the
+top's own figures from the flow and the flat figures from ``make timing-checks`` on the routed
+database before the ECO (``6_1_finish``, the flow's netlist and extraction):
+
+.. list-table:: Fourth and fifth build
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build
+     - Fifth build
+   * - Top's ck_quarter spread on the first global route, SS / FF
+     - 115.2 / 99.2 ps
+     - 71.3 / 58.2 ps
+   * - ck_quarter skew across the hierarchy, flat, SS / FF
+     - 133.6 / 107.1 ps (fail)
+     - 90.8 / 71.3 ps (pass)
+   * - Flat hold, func, SS
+     - -5.3 ps (phy_sync)
+     - +13.6 ps
+   * - Flat setup, func, SS / FF
+     - +25.7 / +154.6 ps
+     - +34.7 / +156.6 ps
+   * - Hold buffers at FF in global route (flow, shift)
+     - 1,233, 326
+     - 1,108, 203
+   * - Final check before the ECO
+     - 3 hold endpoints, 1 slew pin
+     - 1 hold endpoint (-9.7 ps at FF), clock pin slew 65.9 ps at TT
+
+The fifth build's routed top read 65.9 ps of clock slew at TT on ``u_clock_reset.rst_cold_n``,
+which lies 25 um from the rest of its leaf (``clknet_1_1__leaf_u_clock_reset.ck_phy_root``); the
+clock stage had read that leaf under 50 ps on placement estimates. The ECO has no step for clock
+slew, so the final check would have failed after it as well, and the ECO was stopped. With no
+time left in the session for a routed-database clock step and another sign-off, the two changes
+were reverted (2d128af) so that the committed flow rebuilds the fourth build, which is the one
+signed off. Flat timing in shift was not run on the fifth build. The shift miss of the fourth
+build on ``scan_in[35]`` is not covered by either change: the register port's scan input in
+shift counts from the top's ck_phy mean, 90 ps after the block's reference at SS (468.2 against
+378.2 ps), and would need its own flow budget.
+
 Not done
 --------
 
-- The top's sign-off on the corrected outline, and ``make signoff`` from a clean checkout.
-- The own checks on the corrected outline's top: flat timing, clock arrivals, insertion and skew,
-  Vt mix of the whole block, scan shift through the top's chains, four-state reset on the final
-  netlists.
-- The hand-off views, pin-order file and crossing report of the corrected outline; their scripts
-  and checks ran on the previous outline's final databases.
+- ``make signoff`` from a clean checkout: its time is not measured, and its parts add up to
+  about four hours (lane to GDS 54 min beside the top's synthesis, the top's flow about 1 h 45 min
+  with the ECO, the top's sign-off 53 min, the lane's 29 min beside the top's flow, the own checks
+  and hand-off about 20 min).
+- The fifth build's changes, with a routed-database step for clock slew, a flow budget for the
+  register port's scan input in shift, and the lane's sessions reading their SDC after their
+  parasitics.

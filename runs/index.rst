@@ -244,3 +244,39 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (router)
      - ck_quarter skew 51.0 ps at SS; slot overflow 0
+   * - Top on the corrected outline, second build
+     - 522b3f7
+     - global route, hold missed at FF
+     - GR SS: ck_phy +120.6, ck_quarter +21.8
+     - 0
+     - GR FF -20.5 (1,269 PHY code outputs)
+     - 30
+     - 
+     - reference picked before parasitics (design review CL-10)
+   * - Top, fourth build (SDC read after parasitics)
+     - 45d6ecb
+     - routed, ECO, final check passed
+     - own extraction SS: ck_phy +127.5, ck_half +33.2, ck_quarter +71.3, ck_reg +2,094.2
+     - 0
+     - own extraction FF +5.0
+     - 0
+     - 0 (router)
+     - top 28,575 cells; 28 ECO hold buffers, 7 slew buffers
+   * - Top sign-off, fourth build
+     - 2d128af
+     - SIGNOFF OPEN: 28 checks passed; parasitics and electrical open on the two 'tool:' rows
+     - func SS +33.2, TT +135.5, FF +174.0; shift SS +3,581.1
+     - 0
+     - +5.0
+     - 
+     - 0 (drc)
+     - 90,881 um2; IR 1.21%; clock slew 54.9 ps; flat hold SS -5.3, skew 133.6 ps (own checks)
+   * - Top, fifth build (tree-net splits, flow budgets)
+     - 6c51362
+     - routed, final check failed (clock slew), reverted
+     - own extraction SS: ck_phy +138.0, ck_half +43.1, ck_quarter +73.5
+     - 0
+     - own extraction FF -9.7 (1 endpoint, before the ECO)
+     - 0
+     - 0 (router)
+     - skew across the hierarchy 90.8 / 71.3 ps; flat hold SS +13.6; clock pin slew 65.9 ps at TT
