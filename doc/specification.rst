@@ -1153,11 +1153,46 @@ c. 5 ps for the difference between flat and block-alone hold.
 The lane's flow uses 25 ps in its slow sessions and 32 ps in its fast ones. The locked lane
 limits and the sign-off budgets stay at 60 ps.
 
-The register port in shift needs the same correction at the top. The block's reference, the mean
-of all nine levels, was 392.3 ps at SS in the previous layout, 17.9 ps earlier than the top's
-own ck_phy registers (410.2 ps), from which the top alone times the port (run record Top
-sign-off and ECO). With 5 ps for flat against block-alone hold that makes 22.9 ps, and the flow's
-shift sessions repair the reg_* inputs against a minimum input delay of -25 ps.
+The register port in shift and phy_sync need the same correction at the top, since both run
+into top registers that the top alone times from its own ck_phy registers, while the block's
+reference is the mean of all nine levels. On the previous layout the block's mean was 392.3 ps at
+SS, 17.9 ps earlier than the top's own ck_phy registers (410.2 ps), and the flow's shift sessions
+repaired the reg_* inputs against -25 ps (run record Top sign-off and ECO). On the corrected
+outline the top's ck_phy registers are set 25 ps later at SS for the receive inputs' hold at FF
+(design review CL-8), and the flat timing of the fourth build read (run record Closure on the
+corrected outline):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - Mean ck_phy arrival, top's own registers
+     - 441.4
+     - 244.7
+   * - Mean ck_phy arrival, all nine levels
+     - 410.5
+     - 260.4
+   * - Top's registers after the block's mean
+     - 30.9
+     - -15.7
+   * - Flat against block-alone hold
+     - 5
+     - 5
+   * - phy_sync: the block's 60 ps less both, rounded down
+     - 20
+     - 60
+   * - reg_* and scan_in[35] in shift: the block's 0 ps less both, rounded down
+     - -40
+     - 0
+
+scan_in[35] enters chain 35 at a register port flop, so it takes the register inputs' budget in
+shift; with the flow at 0 ps the fourth build's flat shift timing missed it by 4.5 ps at SS. At FF
+the top's registers come before the block's mean, so the top alone is the stricter view and the
+sign-off budgets stand. The flow uses these budgets in its own sessions only; the locked
+limits and the sign-off budgets stay at 60 ps and 0 ps.
 
 Crossings
 ---------

@@ -100,12 +100,12 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	rm -f $(TOP_BUILD)/reports/cts_clocks.txt
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/scripts/top_cts.tcl
 	cp $(TOP_BUILD)/cts/4_0_tree.odb $(TOP_BUILD)/cts/4_0_slew_0.odb
-	for pass in 1 2 3; do \
+	for pass in 1 2 3 4 5; do \
 	  CLOCK_SLEW_ACTION=repair CLOCK_SLEW_PASS=$$pass CLOCK_SLEW_INPUT=$(TOP_BUILD)/cts/4_0_slew_$$((pass - 1)).odb \
 	    CLOCK_SLEW_OUTPUT=$(TOP_BUILD)/cts/4_0_slew_$$pass.odb \
 	    $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_$$pass.log flow/scripts/top_clock_slew.tcl || exit 1; \
 	done
-	cp $(TOP_BUILD)/cts/4_0_slew_3.odb $(TOP_BUILD)/cts/4_0_slew.odb
+	cp $(TOP_BUILD)/cts/4_0_slew_5.odb $(TOP_BUILD)/cts/4_0_slew.odb
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_hold.log flow/scripts/top_cts_hold.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_setup.log flow/scripts/top_cts_setup.tcl
 	for corner in slow fast; do \
@@ -153,15 +153,17 @@ $(TOP_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/5_5_droute.odb
 
 # ECO ON THE ROUTED TOP
 # The last hold misses are mended on the routed database with the flow's own extraction. A plan
-# session for each mode and corner counts the buffers ahead of each endpoint under the margin; the
-# routing session repairs slew and puts in, for each pin, the largest count inside one incremental
-# global route, so that only the nets that change are routed again. Detailed route and finish
+# session for each mode and corner counts the buffers ahead of each endpoint under the margin, and
+# one at TT names the clock pins over the clock stage's 50-ps target; the routing session repairs
+# slew, splits those clock leaves and puts in, for each pin, the largest count inside one
+# incremental global route, so that only the nets that change are routed again. Detailed route and finish
 # follow, and the check sessions judge every mode and corner on the new extraction.
 TOP_ECO_COMMON = flow/scripts/eco_procs.tcl $(TOP_POST_CTS)
 TOP_ECO_SESSIONS = flow_fast flow_slow flow_shift_fast flow_shift_slow
 TOP_ECO_MARGIN = 5
 
-$(TOP_BUILD)/stamps/6_2_eco_plan: $(TOP_BUILD)/6_1_finish.odb flow/scripts/top_eco_hold.tcl $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
+$(TOP_BUILD)/stamps/6_2_eco_plan: $(TOP_BUILD)/6_1_finish.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
+                                  $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
 	$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
 
 $(TOP_BUILD)/eco/plans.txt: $(TOP_BUILD)/stamps/6_2_eco_plan
@@ -174,7 +176,10 @@ $(TOP_BUILD)/eco/plans.txt: $(TOP_BUILD)/stamps/6_2_eco_plan
 	    ECO_SPEF=$(TOP_BUILD)/6_1_finish.spef ECO_PLAN=$(TOP_BUILD)/eco/plan_$$session \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_2_eco_plan_$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
 	done
-	cat $(foreach session,$(TOP_ECO_SESSIONS),$(TOP_BUILD)/eco/plan_$(session)) > $@
+	CLOCK_SLEW_ACTION=plan CLOCK_SLEW_INPUT=$(TOP_BUILD)/6_1_finish.odb SLEW_SPEF=$(TOP_BUILD)/6_1_finish.spef \
+	  CLOCK_SLEW_PLAN=$(TOP_BUILD)/eco/plan_clock_slew \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_2_eco_plan_clock_slew.log flow/scripts/top_clock_slew.tcl
+	cat $(foreach session,$(TOP_ECO_SESSIONS) clock_slew,$(TOP_BUILD)/eco/plan_$(session)) > $@
 
 $(eval $(call top_stage,6_3_eco_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_1_finish.odb $(TOP_BUILD)/eco/plans.txt $(TOP_ECO_COMMON),slow))
 $(eval $(call top_stage,6_4_eco_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/6_3_eco_groute.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))

@@ -1,7 +1,7 @@
 # ECO ROUTING SESSION
 # In the flow's constraints at the slow corner, on the routed top. Inside one incremental global
-# route it repairs slew and capacitance with margin, puts in the hold buffers that the plan sessions
-# counted (ECO_PLANS), legalizes only the added and resized cells, and takes out the wires of every
+# route it repairs slew and capacitance with margin, splits the clock leaves that the clock plan
+# session named, puts in the hold buffers that the plan sessions counted (ECO_PLANS), legalizes only the added and resized cells, and takes out the wires of every
 # net whose terminals changed or that reaches a changed cell. The global router then routes those
 # nets and the new ones, and the detailed route stage routes them with the rest in place. Wires are
 # estimated from placement here, so slew gets 30% of margin, since extraction read up to 18% over.
@@ -22,17 +22,57 @@ global_route -start_incremental
 # SLEW
 repair_design -slew_margin 30 -cap_margin 20
 
-# HOLD PLAN
-# Each pin takes the largest count that a plan session gave it.
+# PLANS
+# Each pin takes the largest count of hold buffers that a plan session gave it. A line that starts
+# with 'clock' names a clock net and the pins that a copy of its driver takes.
 set counts [dict create]
+set clock_plans {}
 set plan [open $::env(ECO_PLANS) r]
 while {[gets $plan line] >= 0} {
-  lassign [split $line \t] name buffers
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "clock"} {
+    lappend clock_plans [lrange $fields 1 2]
+    continue
+  }
+  lassign $fields name buffers
   if {![dict exists $counts $name] || [dict get $counts $name] < $buffers} {
     dict set counts $name $buffers
   }
 }
 close $plan
+
+# CLOCK SLEW
+# A copy of the leaf's driver, on the same input, takes the planned pins and is put at their middle
+# for the legalizer. The driver and its other pins stay as they are.
+set block [ord::get_db_block]
+foreach entry $clock_plans {
+  lassign $entry net_name pin_names
+  set sta_net [get_nets $net_name]
+  set driver_pin [get_pins -of_objects $sta_net -filter "direction == output"]
+  set driver_cell [get_cells -of_objects $driver_pin]
+  set driver [sta::sta_to_db_inst $driver_cell]
+  set copy_name [$driver getName]_eco
+  set input_pin [get_pins -of_objects $driver_cell -filter "direction == input"]
+  make_instance $copy_name [get_lib_cells */[[$driver getMaster] getName]]
+  set copy_net [make_net ${net_name}_eco]
+  connect_pin [get_nets -of_objects $input_pin] $copy_name/A
+  connect_pin $copy_net $copy_name/Y
+  set xs {}
+  set ys {}
+  foreach name $pin_names {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    disconnect_pin $sta_net $pin
+    connect_pin $copy_net $pin
+  }
+  set copy [$block findInst $copy_name]
+  $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $copy setPlacementStatus PLACED
+  puts "ECO: clock net $net_name, [llength $pin_names] pins moved to $copy_name"
+}
+puts "ECO: [llength $clock_plans] clock nets split"
 set count 0
 dict for {name buffers} $counts {
   set pin [get_pins -quiet $name]

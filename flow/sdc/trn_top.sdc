@@ -101,10 +101,28 @@ if {$divided} {
   set at_reg $at_phy
 }
 
+# FLOW CORNER
+# The flow's sessions load one corner each; the budgets below that the flow alone uses differ by
+# corner. Sessions with no single corner count as slow.
+if {[info exists corners] && [llength $corners] == 1} {
+  set flow_corner [lindex $corners 0]
+} else {
+  set flow_corner slow
+}
+
 # PHY INTERFACE
+# phy_sync runs into a top ck_phy register. In the flow it gets the block's 60 ps less the offset
+# of the top's ck_phy registers from the block's mean and 5 ps for flat against block-alone hold,
+# as derived in the specification's port budgets section: 20 ps at SS, where the top's registers
+# are later than the block's mean, and the full 60 ps at FF, where they are earlier.
 set phy_inputs [get_ports {phy_rx_data* phy_sync}]
 set_input_delay {*}$at_phy -max 380 $phy_inputs
-set_input_delay {*}$at_phy -min 60 $phy_inputs
+if {$top_mode in {flow flow_shift}} {
+  set_input_delay {*}$at_phy -min 60 [get_ports phy_rx_data*]
+  set_input_delay {*}$at_phy -min [dict get {slow 20 fast 60 typical 60} $flow_corner] [get_ports phy_sync]
+} else {
+  set_input_delay {*}$at_phy -min 60 $phy_inputs
+}
 
 set phy_outputs [get_ports {phy_cmd* phase_quarter}]
 set_output_delay {*}$at_phy -max 425 $phy_outputs
@@ -131,9 +149,9 @@ set_input_delay {*}$at_reg -max 5500 $register_inputs
 set_input_delay {*}$at_reg -min 0 $register_inputs
 if {$top_mode eq "flow_shift"} {
   # In shift the flow repairs the register inputs against the block's budget, which counts from the
-  # mean of all nine levels, earlier than the top's own ck_phy registers. The share is derived in
-  # the specification's port budgets section.
-  set_input_delay {*}$at_reg -min -25 $register_inputs
+  # mean of all nine levels, earlier than the top's own ck_phy registers at SS and later at FF. The
+  # share is derived in the specification's port budgets section: -40 ps at SS, 0 at FF.
+  set_input_delay {*}$at_reg -min [dict get {slow -40 fast 0 typical 0} $flow_corner] $register_inputs
 }
 set_output_delay {*}$at_reg -max 5500 $register_outputs
 set_output_delay {*}$at_reg -min 0 $register_outputs
@@ -181,6 +199,11 @@ set_input_delay {*}$at_phy -max $phy_half_period $test_inputs
 set_input_delay {*}$at_phy -min 0 $test_inputs
 set_output_delay {*}$at_phy -max $phy_half_period $test_outputs
 set_output_delay {*}$at_phy -min 0 $test_outputs
+if {$top_mode eq "flow_shift"} {
+  # Chain 35 shifts through the register port's flops, so its input takes the flow budget of the
+  # register inputs in shift (specification, port budgets section).
+  set_input_delay {*}$at_phy -min [dict get {slow -40 fast 0 typical 0} $flow_corner] [get_ports {scan_in[35]}]
+}
 
 if {$top_mode eq "flow"} {
   # test_mode and scan_en change only in test mode, between shifts of the 10-ns scan clock, and
