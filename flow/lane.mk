@@ -116,6 +116,10 @@ $(LANE_BUILD)/%.odb: export STAGE_PRE_ROUTE =
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/6_1_finish.odb
 	cp $< $@
 
+# The finish stage writes the final DEF, netlist and SPEF beside its database.
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef: $(LANE_BUILD)/6_1_finish.odb
+	@test -f $@
+
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE_BUILD)/final.def $(LANE_RESULTS)/6_final.def
