@@ -1184,8 +1184,27 @@ corrected outline):
    * - phy_sync: the block's 60 ps less both, rounded down
      - 20
      - 60
-   * - reg_* and scan_in[35] in shift: the block's 0 ps less both, rounded down
-     - -40
+
+In shift the register port's flops take ck_phy through the register clock mux, so the top's own
+ck_phy registers stand later still against the block's reference. The fourth build's flat shift
+timing read at SS a mean ck_phy arrival of 468.2 ps for the top's own registers against 378.2 ps
+for all nine levels, 90 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (shift)
+     - SS (ps)
+     - FF (ps)
+   * - Top's registers after the block's mean
+     - 90
+     - not derived: FF keeps the block's 0 ps
+   * - Flat against block-alone hold
+     - 5
+     - 5
+   * - reg_* and scan_in[35]: the block's 0 ps less both, rounded down
+     - -100
      - 0
 
 scan_in[35] enters chain 35 at a register port flop, so it takes the register inputs' budget in

@@ -149,9 +149,10 @@ set_input_delay {*}$at_reg -max 5500 $register_inputs
 set_input_delay {*}$at_reg -min 0 $register_inputs
 if {$top_mode eq "flow_shift"} {
   # In shift the flow repairs the register inputs against the block's budget, which counts from the
-  # mean of all nine levels, earlier than the top's own ck_phy registers at SS and later at FF. The
-  # share is derived in the specification's port budgets section: -40 ps at SS, 0 at FF.
-  set_input_delay {*}$at_reg -min [dict get {slow -40 fast 0 typical 0} $flow_corner] $register_inputs
+  # mean of all nine levels, 90 ps earlier than the top's own ck_phy registers at SS (the register
+  # port takes ck_phy through the register clock mux). The share is derived in the specification's
+  # port budgets section: -100 ps at SS, 0 at FF.
+  set_input_delay {*}$at_reg -min [dict get {slow -100 fast 0 typical 0} $flow_corner] $register_inputs
 }
 set_output_delay {*}$at_reg -max 5500 $register_outputs
 set_output_delay {*}$at_reg -min 0 $register_outputs
@@ -202,7 +203,7 @@ set_output_delay {*}$at_phy -min 0 $test_outputs
 if {$top_mode eq "flow_shift"} {
   # Chain 35 shifts through the register port's flops, so its input takes the flow budget of the
   # register inputs in shift (specification, port budgets section).
-  set_input_delay {*}$at_phy -min [dict get {slow -40 fast 0 typical 0} $flow_corner] [get_ports {scan_in[35]}]
+  set_input_delay {*}$at_phy -min [dict get {slow -100 fast 0 typical 0} $flow_corner] [get_ports {scan_in[35]}]
 }
 
 if {$top_mode eq "flow"} {
