@@ -194,6 +194,45 @@ $(TOP_BUILD)/6_4_eco_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_3_eco_grout
 $(TOP_BUILD)/6_5_eco_finish.odb: export TOP_CORNER = slow
 $(TOP_BUILD)/6_5_eco_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_4_eco_droute.odb
 
+# SECOND ECO ROUND
+# A copy of a split leaf's driver moves the clock arrival of the pins it takes, which the hold plan
+# of the first round, made before the split, does not see. On the sixth build the copy that took
+# the cold-reset register from its ck_phy leaf brought two scan paths from that register to -2.3 ps
+# of hold at FF in the first round's final check. When the first round's result fails the final
+# check, a second round plans on that result, with the same sessions and margin, and mends it the
+# same way; its clock plan names a net only if a pin is still over the target.
+$(TOP_BUILD)/stamps/6_6_eco2_plan: $(TOP_BUILD)/6_5_eco_finish.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
+                                   $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
+	$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
+
+$(TOP_BUILD)/eco2/plans.txt: $(TOP_BUILD)/stamps/6_6_eco2_plan
+	@mkdir -p $(TOP_BUILD)/eco2 $(TOP_BUILD)/logs
+	rm -f $@ $(TOP_BUILD)/eco2/plan_*
+	for session in $(TOP_ECO_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session##*_}; \
+	  ECO_MODE=$$mode TOP_CORNER=$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/6_5_eco_finish.odb \
+	    STAGE_OPEN=flow/scripts/top_open_corners.tcl \
+	    ECO_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef ECO_PLAN=$(TOP_BUILD)/eco2/plan_$$session \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_6_eco2_plan_$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
+	done
+	CLOCK_SLEW_ACTION=plan CLOCK_SLEW_INPUT=$(TOP_BUILD)/6_5_eco_finish.odb SLEW_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
+	  CLOCK_SLEW_PLAN=$(TOP_BUILD)/eco2/plan_clock_slew \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_6_eco2_plan_clock_slew.log flow/scripts/top_clock_slew.tcl
+	cat $(foreach session,$(TOP_ECO_SESSIONS) clock_slew,$(TOP_BUILD)/eco2/plan_$(session)) > $@
+
+$(eval $(call top_stage,6_7_eco2_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_5_eco_finish.odb $(TOP_BUILD)/eco2/plans.txt $(TOP_ECO_COMMON),slow))
+$(eval $(call top_stage,6_8_eco2_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/6_7_eco2_groute.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
+$(eval $(call top_stage,6_9_eco2_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/6_8_eco2_droute.odb $(TOP_POST_CTS),slow))
+
+$(TOP_BUILD)/6_7_eco2_groute.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/6_7_eco2_groute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_5_eco_finish.odb
+$(TOP_BUILD)/6_7_eco2_groute.odb: export ECO_PLANS = $(TOP_BUILD)/eco2/plans.txt
+$(TOP_BUILD)/6_7_eco2_groute.odb: export ECO_SNAPSHOT = $(TOP_BUILD)/eco2/snapshot.txt
+$(TOP_BUILD)/6_8_eco2_droute.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/6_8_eco2_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_7_eco2_groute.odb
+$(TOP_BUILD)/6_9_eco2_finish.odb: export TOP_CORNER = slow
+$(TOP_BUILD)/6_9_eco2_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_8_eco2_droute.odb
+
 # SLOT BETWEEN MAPS 3 AND 4
 # Map control 4, the contour search, the table, the register port and the retrain scheduler share
 # the slot. Its cell density after placement and its track use after the first global route are
@@ -248,8 +287,8 @@ $(TOP_BUILD)/%.odb: export STAGE_PRE_ROUTE = flow/scripts/top_trunk_rule.tcl
 TOP_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
                $(abspath $(TOP_LANE_VIEWS)/trn_lane.lef)
-# The routed top is final when it passes the final check. Otherwise the ECO mends it, and the
-# ECO's result must pass.
+# The routed top is final when it passes the final check. Otherwise the ECO mends it; when the
+# first round's result fails, the second round mends that, and its result must pass.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) \
                         $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
@@ -257,8 +296,13 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) \
 	if $(call top_final_check,6_1_finish); then \
 	  stage=6_1_finish; \
 	else \
-	  $(MAKE) $(TOP_BUILD)/6_5_eco_finish.odb && $(call top_final_check,6_5_eco_finish) || exit 1; \
-	  stage=6_5_eco_finish; \
+	  $(MAKE) $(TOP_BUILD)/6_5_eco_finish.odb || exit 1; \
+	  if $(call top_final_check,6_5_eco_finish); then \
+	    stage=6_5_eco_finish; \
+	  else \
+	    $(MAKE) $(TOP_BUILD)/6_9_eco2_finish.odb && $(call top_final_check,6_9_eco2_finish) || exit 1; \
+	    stage=6_9_eco2_finish; \
+	  fi; \
 	fi; \
 	for kind in def v spef; do cp $(TOP_BUILD)/$$stage.$$kind $(TOP_BUILD)/final.$$kind; done; \
 	echo $$stage > $(TOP_BUILD)/reports/final_stage.txt; \
