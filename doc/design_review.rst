@@ -328,22 +328,43 @@ and the run that covers an item gives its commit in its run record.
        buffers, read 239 ps of slew at TT on extraction, and its leaves came up to 84 ps after the
        top's mean at SS.
      - Serious
-     - Open. Two more passes that split every tree net whose buffer loads read over 90 ps at TT
-       on placement estimates, after the leaf splits, brought the skew across the hierarchy to
-       90.8 ps at SS and 71.3 ps at FF on the fifth build's routed top, but that top read 65.9 ps
-       of clock slew at TT on one ck_phy register, which the flow has no routed step to mend, and
-       the change was reverted (2d128af) so that the signed-off fourth build stays reproducible.
-     - Skew across the hierarchy (``make timing-checks``); run record Closure on the corrected
-       outline, section Fifth build.
+     - Fixed in the flow (a283159). Two more passes split every tree net whose buffer loads read
+       over 90 ps at TT on placement estimates, after the leaf splits. The routed top can still
+       read a clock pin over 60 ps at TT where routing runs a leaf's wire longer than placement
+       estimated (65.9 ps on the fifth build, 68.8 ps on the sixth, both at the cold-reset
+       register), so the ECO's plan names, on the routed extraction at TT, each clock net with a
+       pin over 50 ps, and its routing session gives those pins a copy of the net's driver. On
+       the sixth build the skew across the hierarchy is 91.7 ps at SS and 72.0 ps at FF, and clock
+       pin slew at TT 49.3 ps after the ECO.
+     - Skew across the hierarchy (``make timing-checks``) and the final check of ``make
+       top-final`` in make signoff at 1cc5aa0; run record Closure on the corrected outline,
+       section Sixth build.
    * - CL-12
      - Flat timing of the fourth build missed hold at SS on phy_sync into a top ck_phy register
        (-5.3 ps in func, -4.7 ps in shift). The top alone times phy_sync from its own ck_phy
        registers, which CL-8 set 30.9 ps after the block's mean at SS; the register port in shift
        has the same offset, larger than the 17.9 ps from which its flow budget was derived.
      - Serious
-     - Open. Flow budgets of 20 ps at SS and 60 ps at FF for phy_sync, and -40 ps at SS and 0 at
-       FF for the reg_* inputs in shift, derived from the fourth build's flat arrivals, gave
-       +13.6 ps of flat hold at SS in func on the fifth build; they were reverted with CL-11. The
-       register port's scan input in shift (-4.5 ps flat at SS on the fourth build) needs a budget
-       of its own.
-     - Flat timing (``make timing-checks``).
+     - Fixed in the flow (a283159, c559735). phy_sync gets 20 ps at SS and 60 ps at FF in the
+       flow, from the 30.9-ps offset in func; the reg_* inputs and scan_in[35] get -100 ps at SS
+       and 0 at FF in the flow's shift sessions, from the 90-ps offset of the top's ck_phy
+       registers from the block's reference in shift (specification, port budgets section): at the
+       -40 ps derived from the func offset, the worst of these paths would have read about +5 ps
+       before repair (-55.2 ps at -100 ps). On the sixth build the
+       flow's shift session at SS put in 147 hold buffers for 50 endpoints, and flat timing on
+       sign-off's extraction passes: hold at SS +7.2 ps in func and +7.9 ps in shift, both on
+       phy_sync, and +5.2 ps at FF.
+     - Flat timing (``make timing-checks``) in make signoff at 1cc5aa0; run record Closure on the
+       corrected outline, section Sixth build.
+   * - CL-13
+     - The ECO's copy of a clock net's driver moves the clock arrival of the pins that it takes,
+       after the hold plan was made on the old arrival. On the sixth build the copy that took the
+       cold-reset register left the scan path from it into ``u_map_ctl_3.write_pending`` at
+       -2.3 ps of hold at FF, and ``u_table_ctl.valid[9]`` at -0.7 ps, in the first round's final
+       check; ``make signoff`` stopped there.
+     - Serious
+     - Fixed in the flow (1cc5aa0): when the first round's result fails the final check, a
+       second round plans and mends on that result. On the sixth build it put in 12 hold buffers
+       and no clock copy, and its result passed the final check (hold at FF +5.2 ps).
+     - Final check of ``make top-final`` in make signoff at 1cc5aa0; run record Closure on the
+       corrected outline, section Sixth build.

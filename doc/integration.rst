@@ -155,8 +155,9 @@ Clocks
   and ck_phy also clocks the register port's flops. ck_reg then reaches no register.
 - The port budgets below count from the mean clock arrival at the port registers, not from the
   clock port. The insertion from ck_phy to the flops is allowed 600 ps, and 715 ps for ck_half and
-  ck_quarter. On the corrected outline's signed-off layout (fourth build) it is at most 448.7,
-  436.4 and 517.5 ps at SS in flat timing (run record Closure on the corrected outline). The
+  ck_quarter. On the sixth build (make signoff at 1cc5aa0) it is at most 444.0, 442.1 and
+  468.2 ps at SS in flat timing (run record Closure on the corrected outline, section Sixth
+  build). The
   timing models carry it in their arcs.
 
 

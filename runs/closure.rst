@@ -454,13 +454,219 @@ build on ``scan_in[35]`` is not covered by either change: the register port's sc
 shift counts from the top's ck_phy mean, 90 ps after the block's reference at SS (468.2 against
 378.2 ps), and would need its own flow budget.
 
+Sixth build: make signoff from a clean checkout
+-----------------------------------------------
+
+The sixth build is the fifth build's flow with a step for clock slew on the routed top and flow
+budgets for the register port in shift:
+
+- a283159 restores the fifth build's clock passes and flow budgets, and gives the ECO a plan
+  session at TT on the routed extraction that names, for each clock net with a pin over the clock
+  stage's 50-ps target, the pins that a copy of the net's driver takes; the ECO's routing session
+  puts the copies in;
+- c559735 gives the reg_* inputs and scan_in[35] -100 ps at SS in the flow's shift sessions (the
+  specification's port budgets section): the top's ck_phy registers stand 90 ps after the block's
+  reference in shift, while the -40 ps derived from the func offset leaves those paths about
+  +5 ps before repair in the flow (-55.2 ps at -100 ps in the run below).
+
+``make signoff`` ran from a clean clone of c559735 with an empty build folder, from 09:35:02.
+Synthesis of both levels and the lane's flow ran side by side; the lane's final GDS was written
+at 10:30 (its detailed route took 42 min, with the CI run of the same commit beside it for the
+first ten minutes), and ``signoff run signoff/trn_lane.toml --record -j 4`` gave SIGNOFF PASS with
+26 checks passed at 11:04, beside the top's flow. The top's stages:
+
+.. list-table:: Global route sessions, sixth build (c559735)
+   :header-rows: 1
+
+   * - Session
+     - Repair
+     - Worst setup / hold after (ps)
+   * - 5_1 flow, SS
+     - 422 slew buffers in 208 nets, 5 hold buffers, 4 more buffers in 7 nets
+     - ck_quarter +22.3 / +10.1, ck_phy +119.1 / +18.5
+   * - 5_2 flow, FF
+     - 1,108 hold buffers for 827 endpoints
+     - ck_quarter +120.1 / +8.5, ck_phy +255.7 / +14.5
+   * - 5_3 shift, FF
+     - 203 hold buffers for 127 endpoints
+     - ck_quarter hold +9.9, ck_phy hold +11.7
+   * - 5_4 shift, SS
+     - 147 hold buffers for 50 endpoints (worst -55.2 ps against the -100 ps budgets; the fourth
+       build needed 1 at 0 ps), 2 slew buffers
+     - ck_phy hold +12.6, ck_quarter hold +32.7
+
+The clock stage split 2, 1, 5 and 1 nets in its passes 2 to 5 and read 53.8 ps of clock pin slew
+at TT on placement estimates. Detailed routing took 32 min 16 s on 8 threads, beside the lane's
+sign-off and the lane's release run, and ended with 0 violations. The final check of
+``6_1_finish`` failed on clock slew and on hold at FF::
+
+  clock pin slew at TT, worst 68.8 ps at u_clock_reset.rst_cold_n$_DFF_P_/CLK (limit 60 ps)
+  flow       fast  ck_quarter hold  worst     -9.2 ps  failing endpoints 2
+    worst path u_map_ctl_0.ram_wd[40]$_DFFE_PP_/QN -> u_map_0.u_sram/wd_in[40]
+
+The first ECO round then ran. Its clock plan named two nets::
+
+  Clock net clknet_1_1__leaf_u_clock_reset.ck_phy_root: 68.8 ps at u_clock_reset.rst_cold_n$_DFF_P_/CLK, 1 of 8 pins planned for a copy of its driver
+  Clock net clknet_leaf_137_ck_quarter: 54.8 ps at u_search.ring_best[955]$_DFF_P_/CLK, 10 of 22 pins planned for a copy of its driver
+
+and the routing session split both, put in 6 hold buffers and 13 slew buffers, and routed 38 nets
+again; detailed routing took 17 min 23 s with 0 violations. The final check of
+``6_5_eco_finish`` read 49.3 ps of clock pin slew at TT (at ``u_search.ring_center[372]``), but
+two endpoints missed hold at FF in both modes: the scan path from the cold-reset register, whose
+clock pin the copy had taken, into ``u_map_ctl_3.write_pending`` at -2.3 ps, and
+``u_table_ctl.valid[9]`` at -0.7 ps::
+
+  flow       fast  ck_quarter hold  worst     -2.3 ps  failing endpoints 2
+    worst path u_clock_reset.rst_cold_n$_DFF_P_/QN -> u_map_ctl_3.write_pending$_SDFFE_PN0P_/SI
+
+The hold plan had been made before the split, on the register's old clock arrival. ``make signoff`` stopped
+the top there at 12:38, 3 h 3 min after the start; the top's netlist simulations failed for want
+of the final netlist, and the run was ended at 12:40.
+
+1cc5aa0 gives the ECO a second round, which runs only when the first round's result fails the
+final check: the same plan sessions and margin on that result, the same routing, detailed route and
+finish. ``make signoff`` was started again at 1cc5aa0 in the same clone and build folder at
+12:55:16. The stamps, which hash the stages' inputs, left every stage up to its first ECO round as
+it was; the lane's sign-off ran again (SIGNOFF PASS, 26 checks passed) beside the top's final
+checks of ``6_1_finish`` and ``6_5_eco_finish``, which failed as before. The second round planned
+12 hold buffers at 12 pins at FF in both modes (the scan input of ``u_map_ctl_3.write_pending``
+and eleven ``u_table_ctl.valid`` inputs, from -2.3 to +4.6 ps against the 5-ps margin) and no
+clock net, routed 24 nets again, and took 15 min 54 s in detailed
+routing with 0 violations. The final check of ``6_9_eco2_finish`` passed every session at 13:51:
+
+.. list-table:: Final check of the sixth build (flow's extraction, ``6_9_eco2_finish``)
+   :header-rows: 1
+
+   * - Session
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - flow, SS
+     - ck_phy +125.2, ck_half +28.0, ck_quarter +59.3, ck_reg +2,116.0
+     - ck_phy +8.5, ck_half +35.3, ck_quarter +30.7, ck_reg +37.4
+   * - flow, FF
+     - ck_phy +300.1, ck_half +291.1, ck_quarter +168.3, ck_reg +2,576.7
+     - ck_phy +13.8, ck_half +11.2, ck_quarter +5.2, ck_reg +12.0
+   * - flow_shift, SS
+     - ck_phy +3,576.0
+     - ck_phy +7.9, ck_half +35.3, ck_quarter +30.7
+   * - flow_shift, FF
+     - ck_phy +3,895.3
+     - ck_phy +12.0, ck_half +11.2, ck_quarter +5.2
+
+Slew and capacitance at SS: 0 violations in both modes. Clock pin slew at TT: 49.3 ps. The routed
+top has 28,642 cells of its own (6,384 buffers, SLVT 4.4%).
+
+The top's GDS was written at 13:52, and ``signoff run signoff/trn_top.toml --record -j 12`` ran
+beside the netlist simulations until 14:56 (64 min). It ended in SIGNOFF OPEN with 28 checks
+passed: ``parasitics`` and ``electrical`` fail only on the two 'tool:' rows, with the same lines as
+before at each corner::
+
+  OPEN  parasitics   0 of 3 items passed, 772 s
+          fail SS: 4032 of 34748 loaded nets have no or partial parasitics (unrouted or open?): phy_cmd[0], phy_cmd[10], phy_cmd[11], phy_cmd[12], phy_cmd[13] and 4027 more
+  OPEN  electrical   12 of 13 items passed, 778 s
+          fail port_buffers: 4032 ports meet logic with no buffer or pad between: phy_cmd[0], phy_cmd[10], phy_cmd[11], phy_cmd[12], phy_cmd[13] and 4027 more
+
+.. list-table:: Top sign-off of the sixth build (1cc5aa0, figures from sign-off's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build (2d128af)
+     - Sixth build (1cc5aa0)
+   * - Setup WNS, func SS / TT / FF
+     - +33.2 / +135.5 / +174.0 ps
+     - +28.0 / +127.7 / +168.3 ps
+   * - Setup WNS, shift SS / TT / FF
+     - +3,581.1 / +3,787.5 / +3,897.9 ps
+     - +3,576.0 / +3,784.2 / +3,895.3 ps
+   * - Hold, func SS / TT / FF
+     - +28.8 / +14.2 / +5.0 ps
+     - +30.7 / +15.7 / +5.2 ps
+   * - Hold, shift SS / TT / FF
+     - +17.2 / +14.2 / +5.0 ps
+     - +11.8 / +15.7 / +5.2 ps
+   * - Clock slew at TT
+     - 54.9 ps
+     - 49.3 ps
+   * - Clock skew (sign-off's figure), port registers from their mean
+     - 119.9 ps, 29.5 ps
+     - 67.1 ps, 25.5 ps
+   * - IR drop
+     - 1.21% (8.5 mV)
+     - 1.21% (8.5 mV)
+   * - DRC, routing
+     - 0 violations, 0 router violations
+     - 0 violations, 0 router violations
+   * - Placed cells of the top, cell area
+     - 28,558
+     - 28,625, 4,138.7 um2
+   * - Die area (goal at most 91,000 um2)
+     - 90,881 um2
+     - 90,881 um2
+
+The lane's sign-off in the same run gave the same figures as at a469265 (setup +147.5 ps at SS,
+hold +4.8 ps at FF, clock slew 18.9 ps), since the lane's flow is unchanged and repeats exactly at
+four threads. ``signoff run signoff/trn_lane.toml --release --out build/signoff/trn_lane_release
+-j 4`` on the lane of the first part (c559735) gave SIGNOFF PASS with 27 checks passed in 30 min.
+The top's release run was not made: its verdict is OPEN while the 'tool:' rows stand.
+
+``make sim-checks`` passed beside the top's sign-off: scan shift through the lane's four chains
+and the top's 36 chains, the four-state reset in RTL and in the final netlists, and the divider
+phase of all nine dividers. ``make timing-checks`` on sign-off's netlists and extraction passed
+every check:
+
+.. list-table:: Own checks of the sixth build (make timing-checks in make signoff at 1cc5aa0)
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build
+     - Sixth build
+   * - Flat timing, func SS: setup / hold
+     - +25.7 / -5.3 ps (fail)
+     - +28.0 / +7.2 ps (phy_sync)
+   * - Flat timing, shift SS: hold
+     - -4.7 ps (fail; scan_in[35] -4.5 ps)
+     - +7.9 ps (phy_sync)
+   * - Flat timing, func FF and shift FF: hold
+     - +5.0 ps
+     - +5.2 ps
+   * - Skew across the hierarchy at SS, ck_phy / ck_half / ck_quarter
+     - 64.0 / 26.5 / 133.6 ps (fail)
+     - 66.5 / 39.7 / 91.7 ps
+   * - Skew across the hierarchy at FF, ck_phy / ck_half / ck_quarter
+     - 37.2 / 28.4 / 107.1 ps (fail)
+     - 39.4 / 20.0 / 72.0 ps
+   * - Latest insertion at SS, ck_phy / ck_half / ck_quarter (limits 600 / 715 / 715 ps)
+     - 448.7 / 436.4 / 517.5 ps
+     - 444.0 / 442.1 / 468.2 ps
+   * - Clock arrivals at crossing flops, worst at SS (limit 100 ps)
+     - 97.3 ps
+     - 97.1 ps (command serializer, ck_half to ck_phy)
+   * - Vt mix, SLVT share (whole block, lane, top's own cells)
+     - 15.1%, 17.8%, 4.4%
+     - 15.1%, 17.8%, 4.4%
+   * - Lane utilization, channels
+     - 54.5%, 10.368 um
+     - 54.5%, 10.368 um
+
+``make handoff`` wrote the 24 hand-off views from the final databases, and ``make handoff-check``
+read them back (the LEF and the three Liberty views match the netlist's 4,220 top ports and the
+lane's 702; the six SDC files read on their own with no warning); ``make pin-order-check``
+rebuilt the pin-order file from the final DEF and matched the committed one; ``make
+crossing-report`` wrote ``runs/crossing_arrivals.rst`` again (4,528 paths in seven classes). The
+second part of ``make signoff`` ended at 15:30:59 with status 0, after 2 h 35 min 43 s.
+
+The two parts took 3 h 3 min and 2 h 36 min. The second part repeated about 20 minutes of final
+checks on the first two routed databases and ran the lane's sign-off again; one uninterrupted run
+at 1cc5aa0 would take the first part's time, the second round with its check (about 40 min), the
+top's GDS and sign-off (about 65 min) and the own checks and hand-off (about 35 min), about 5 h.
+It was not timed, so the row make_signoff_time stays open.
+
 Not done
 --------
 
-- ``make signoff`` from a clean checkout: its time is not measured, and its parts add up to
-  about four hours (lane to GDS 54 min beside the top's synthesis, the top's flow about 1 h 45 min
-  with the ECO, the top's sign-off 53 min, the lane's 29 min beside the top's flow, the own checks
-  and hand-off about 20 min).
-- The fifth build's changes, with a routed-database step for clock slew, a flow budget for the
-  register port's scan input in shift, and the lane's sessions reading their SDC after their
-  parasitics.
+- ``make signoff`` as one uninterrupted run from a clean checkout at 1cc5aa0: not timed (about
+  5 h estimated from the two parts above).
+- The top's release run: its verdict stays OPEN while the two 'tool:' rows stand.
+- The lane's sessions still read their SDC before their parasitics (design review CL-10).
+- The trunk-to-lane clock pin figures in the README come from the fourth build and were not
+  measured again.

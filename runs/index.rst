@@ -280,3 +280,21 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (router)
      - skew across the hierarchy 90.8 / 71.3 ps; flat hold SS +13.6; clock pin slew 65.9 ps at TT
+   * - make signoff from a clean clone, first part (sixth build)
+     - c559735
+     - lane signed off; top routed, first ECO round failed the final check
+     - own extraction SS after the first round: ck_phy +125.2, ck_half +28.0, ck_quarter +59.3
+     - 0
+     - own extraction FF -2.3 (2 endpoints, after the clock split)
+     - 0
+     - 0 (router)
+     - clock pin slew 68.8 ps at TT before the ECO, 49.3 ps after; 3 h 3 min
+   * - make signoff, second part (sixth build, second ECO round)
+     - 1cc5aa0
+     - lane SIGNOFF PASS (26); top SIGNOFF OPEN (28 passed, the two 'tool:' rows); own checks passed
+     - func SS +28.0, TT +127.7, FF +168.3; shift SS +3,576.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (drc)
+     - 90,881 um2; IR 1.21%; clock slew 49.3 ps; flat hold SS +7.2 / +7.9; skew 91.7 / 72.0 ps

@@ -15,17 +15,17 @@ trn_lane,timed_endpoints,12232
 trn_lane,wire_length_um,64787.8
 trn_top,bench_grant_latency_half_cycles,3
 trn_top,bench_map_search_cycles,270
-trn_top,cell_area_um2,4132.79
+trn_top,cell_area_um2,4138.74
 trn_top,core_area_um2,89382.5
 trn_top,die_area_um2,90881.2
 trn_top,excepted_endpoints,6032
 trn_top,exceptions,20
-trn_top,hold_slack_ns,0.005018
+trn_top,hold_slack_ns,0.00523
 trn_top,max_delays_ns,10.9412
 trn_top,multicycles,10
 trn_top,period_ns,0.941176
-trn_top,power_mw,67.8952
-trn_top,setup_slack_ns,0.033154
+trn_top,power_mw,67.874
+trn_top,setup_slack_ns,0.028017
 trn_top,synth_cells,23691
 trn_top,timed_endpoints,34516
-trn_top,wire_length_um,437040
+trn_top,wire_length_um,437372
