@@ -162,37 +162,43 @@ TOP_ECO_COMMON = flow/scripts/eco_procs.tcl $(TOP_POST_CTS)
 TOP_ECO_SESSIONS = flow_fast flow_slow flow_shift_fast flow_shift_slow
 TOP_ECO_MARGIN = 5
 
-$(TOP_BUILD)/stamps/6_2_eco_plan: $(TOP_BUILD)/6_1_finish.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
-                                  $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
-	$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
+# One round: $(1) the plan's stamp, $(2) the stage it mends, $(3) the plan folder, and $(4) to $(6)
+# the round's global route, detailed route and finish.
+define top_eco_round
+$(TOP_BUILD)/stamps/$(1): $(TOP_BUILD)/$(2).odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
+                          $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
+	$$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
 
-$(TOP_BUILD)/eco/plans.txt: $(TOP_BUILD)/stamps/6_2_eco_plan
-	@mkdir -p $(TOP_BUILD)/eco $(TOP_BUILD)/logs
-	rm -f $@ $(TOP_BUILD)/eco/plan_*
+$(TOP_BUILD)/$(3)/plans.txt: $(TOP_BUILD)/stamps/$(1)
+	@mkdir -p $(TOP_BUILD)/$(3) $(TOP_BUILD)/logs
+	rm -f $$@ $(TOP_BUILD)/$(3)/plan_*
 	for session in $(TOP_ECO_SESSIONS); do \
-	  mode=$${session%_*}; corner=$${session##*_}; \
-	  ECO_MODE=$$mode TOP_CORNER=$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/6_1_finish.odb \
+	  mode=$$$${session%_*}; corner=$$$${session##*_}; \
+	  ECO_MODE=$$$$mode TOP_CORNER=$$$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/$(2).odb \
 	    STAGE_OPEN=flow/scripts/top_open_corners.tcl \
-	    ECO_SPEF=$(TOP_BUILD)/6_1_finish.spef ECO_PLAN=$(TOP_BUILD)/eco/plan_$$session \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_2_eco_plan_$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
+	    ECO_SPEF=$(TOP_BUILD)/$(2).spef ECO_PLAN=$(TOP_BUILD)/$(3)/plan_$$$$session \
+	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_$$$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
 	done
-	CLOCK_SLEW_ACTION=plan CLOCK_SLEW_INPUT=$(TOP_BUILD)/6_1_finish.odb SLEW_SPEF=$(TOP_BUILD)/6_1_finish.spef \
-	  CLOCK_SLEW_PLAN=$(TOP_BUILD)/eco/plan_clock_slew \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_2_eco_plan_clock_slew.log flow/scripts/top_clock_slew.tcl
-	cat $(foreach session,$(TOP_ECO_SESSIONS) clock_slew,$(TOP_BUILD)/eco/plan_$(session)) > $@
+	CLOCK_SLEW_ACTION=plan CLOCK_SLEW_INPUT=$(TOP_BUILD)/$(2).odb SLEW_SPEF=$(TOP_BUILD)/$(2).spef \
+	  CLOCK_SLEW_PLAN=$(TOP_BUILD)/$(3)/plan_clock_slew \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_clock_slew.log flow/scripts/top_clock_slew.tcl
+	cat $(foreach session,$(TOP_ECO_SESSIONS) clock_slew,$(TOP_BUILD)/$(3)/plan_$(session)) > $$@
 
-$(eval $(call top_stage,6_3_eco_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_1_finish.odb $(TOP_BUILD)/eco/plans.txt $(TOP_ECO_COMMON),slow))
-$(eval $(call top_stage,6_4_eco_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/6_3_eco_groute.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
-$(eval $(call top_stage,6_5_eco_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/6_4_eco_droute.odb $(TOP_POST_CTS),slow))
+$(call top_stage,$(4),flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(3)/plans.txt $(TOP_ECO_COMMON),slow)
+$(call top_stage,$(5),flow/scripts/droute.tcl,$(TOP_BUILD)/$(4).odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow)
+$(call top_stage,$(6),flow/scripts/finish.tcl,$(TOP_BUILD)/$(5).odb $(TOP_POST_CTS),slow)
 
-$(TOP_BUILD)/6_3_eco_groute.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_3_eco_groute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_1_finish.odb
-$(TOP_BUILD)/6_3_eco_groute.odb: export ECO_PLANS = $(TOP_BUILD)/eco/plans.txt
-$(TOP_BUILD)/6_3_eco_groute.odb: export ECO_SNAPSHOT = $(TOP_BUILD)/eco/snapshot.txt
-$(TOP_BUILD)/6_4_eco_droute.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_4_eco_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_3_eco_groute.odb
-$(TOP_BUILD)/6_5_eco_finish.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_5_eco_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_4_eco_droute.odb
+$(TOP_BUILD)/$(4).odb: export TOP_CORNER = slow
+$(TOP_BUILD)/$(4).odb: export STAGE_INPUT = $(TOP_BUILD)/$(2).odb
+$(TOP_BUILD)/$(4).odb: export ECO_PLANS = $(TOP_BUILD)/$(3)/plans.txt
+$(TOP_BUILD)/$(4).odb: export ECO_SNAPSHOT = $(TOP_BUILD)/$(3)/snapshot.txt
+$(TOP_BUILD)/$(5).odb: export TOP_CORNER = slow
+$(TOP_BUILD)/$(5).odb: export STAGE_INPUT = $(TOP_BUILD)/$(4).odb
+$(TOP_BUILD)/$(6).odb: export TOP_CORNER = slow
+$(TOP_BUILD)/$(6).odb: export STAGE_INPUT = $(TOP_BUILD)/$(5).odb
+endef
+
+$(eval $(call top_eco_round,6_2_eco_plan,6_1_finish,eco,6_3_eco_groute,6_4_eco_droute,6_5_eco_finish))
 
 # SECOND ECO ROUND
 # A copy of a split leaf's driver moves the clock arrival of the pins it takes, which the hold plan
@@ -201,37 +207,7 @@ $(TOP_BUILD)/6_5_eco_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_4_eco_drout
 # of hold at FF in the first round's final check. When the first round's result fails the final
 # check, a second round plans on that result, with the same sessions and margin, and mends it the
 # same way; its clock plan names a net only if a pin is still over the target.
-$(TOP_BUILD)/stamps/6_6_eco2_plan: $(TOP_BUILD)/6_5_eco_finish.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
-                                   $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
-	$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
-
-$(TOP_BUILD)/eco2/plans.txt: $(TOP_BUILD)/stamps/6_6_eco2_plan
-	@mkdir -p $(TOP_BUILD)/eco2 $(TOP_BUILD)/logs
-	rm -f $@ $(TOP_BUILD)/eco2/plan_*
-	for session in $(TOP_ECO_SESSIONS); do \
-	  mode=$${session%_*}; corner=$${session##*_}; \
-	  ECO_MODE=$$mode TOP_CORNER=$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/6_5_eco_finish.odb \
-	    STAGE_OPEN=flow/scripts/top_open_corners.tcl \
-	    ECO_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef ECO_PLAN=$(TOP_BUILD)/eco2/plan_$$session \
-	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_6_eco2_plan_$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
-	done
-	CLOCK_SLEW_ACTION=plan CLOCK_SLEW_INPUT=$(TOP_BUILD)/6_5_eco_finish.odb SLEW_SPEF=$(TOP_BUILD)/6_5_eco_finish.spef \
-	  CLOCK_SLEW_PLAN=$(TOP_BUILD)/eco2/plan_clock_slew \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_6_eco2_plan_clock_slew.log flow/scripts/top_clock_slew.tcl
-	cat $(foreach session,$(TOP_ECO_SESSIONS) clock_slew,$(TOP_BUILD)/eco2/plan_$(session)) > $@
-
-$(eval $(call top_stage,6_7_eco2_groute,flow/scripts/top_eco_route.tcl,$(TOP_BUILD)/6_5_eco_finish.odb $(TOP_BUILD)/eco2/plans.txt $(TOP_ECO_COMMON),slow))
-$(eval $(call top_stage,6_8_eco2_droute,flow/scripts/droute.tcl,$(TOP_BUILD)/6_7_eco2_groute.odb $(TOP_POST_CTS) flow/scripts/top_trunk_rule.tcl,slow))
-$(eval $(call top_stage,6_9_eco2_finish,flow/scripts/finish.tcl,$(TOP_BUILD)/6_8_eco2_droute.odb $(TOP_POST_CTS),slow))
-
-$(TOP_BUILD)/6_7_eco2_groute.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_7_eco2_groute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_5_eco_finish.odb
-$(TOP_BUILD)/6_7_eco2_groute.odb: export ECO_PLANS = $(TOP_BUILD)/eco2/plans.txt
-$(TOP_BUILD)/6_7_eco2_groute.odb: export ECO_SNAPSHOT = $(TOP_BUILD)/eco2/snapshot.txt
-$(TOP_BUILD)/6_8_eco2_droute.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_8_eco2_droute.odb: export STAGE_INPUT = $(TOP_BUILD)/6_7_eco2_groute.odb
-$(TOP_BUILD)/6_9_eco2_finish.odb: export TOP_CORNER = slow
-$(TOP_BUILD)/6_9_eco2_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/6_8_eco2_droute.odb
+$(eval $(call top_eco_round,6_6_eco2_plan,6_5_eco_finish,eco2,6_7_eco2_groute,6_8_eco2_droute,6_9_eco2_finish))
 
 # SLOT BETWEEN MAPS 3 AND 4
 # Map control 4, the contour search, the table, the register port and the retrain scheduler share
