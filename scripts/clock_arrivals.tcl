@@ -120,8 +120,36 @@ foreach clock $all_clocks {
     }
   }
 }
+
+# TRUNK TO LANE CLOCK PIN
+# A hierarchical pin has no arrival of its own, so each lane's ck_phy pin is read at the inputs of
+# the lane's first clock cells behind it: the trunk and the short lane wire from the pin to them.
+# The specification plans 250 ps for this share and sets no target, so it is reported only; a lane
+# whose pin reaches no clock cell fails.
+lappend insertion_lines "  ck_phy at each lane's clock pin, at the inputs of the first clock cells behind it:"
+lappend insertion_lines [format "    %-7s %6s %9s %8s" level cells early late]
+foreach lane [lsort -dictionary [lmap cell [get_cells u_lane_*] {get_full_name $cell}]] {
+  set early {}
+  set late {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/ck_phy]] {
+    set name [get_full_name $pin]
+    if {[string first $lane/ $name] != 0 || [get_property $pin is_hierarchical]
+        || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  if {![llength $early] || ![string is double -strict [lindex $early 0]]} {
+    lappend insertion_failures "$lane/ck_phy reaches no clock cell with an arrival"
+    continue
+  }
+  lappend insertion_lines [format "    %-7s %6d %9.1f %8.1f" [level $lane/] [llength $early] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
 lappend insertion_lines "  Limits: insertion $insertion_limits ps, skew $lane_skew_limit ps in a lane and\
-  $hierarchy_skew_limit ps across the hierarchy, ck_reg reported only."
+  $hierarchy_skew_limit ps across the hierarchy, ck_reg and the trunk to the lane pins (plan 250 ps)\
+  reported only."
 
 set file [open $insertion_dir/insertion.rpt w]
 puts $file [join $insertion_lines \n]
