@@ -365,6 +365,8 @@ and the run that covers an item gives its commit in its run record.
      - Serious
      - Fixed in the flow (1cc5aa0): when the first round's result fails the final check, a
        second round plans and mends on that result. On the sixth build it put in 12 hold buffers
-       and no clock copy, and its result passed the final check (hold at FF +5.2 ps).
-     - Final check of ``make top-final`` in make signoff at 1cc5aa0; run record Closure on the
-       corrected outline, section Sixth build.
+       and no clock copy, and its result passed the final check (hold at FF +5.2 ps). The
+       seventh and eighth builds, each in one run from a clean checkout, took the same two
+       rounds.
+     - Final check of ``make top-final`` in make signoff at 1cc5aa0 and at d8878cb; run record
+       Closure on the corrected outline, sections Sixth build and Eighth build.

@@ -1151,7 +1151,10 @@ c. 5 ps for the difference between flat and block-alone hold.
      - 32
 
 The lane's flow uses 25 ps in its slow sessions and 32 ps in its fast ones. The locked lane
-limits and the sign-off budgets stay at 60 ps.
+limits and the sign-off budgets stay at 60 ps. On the final extraction of the eighth build
+(make signoff at d8878cb) the trunk reaches the lane pins at most 210.4 ps late at SS and
+143.9 ps at FF, by the clock insertion report of the flat timing check, so term b is 21.0 ps and
+14.4 ps, inside the 22 ps and 15 ps allowed.
 
 The register port in shift and phy_sync need the same correction at the top, since both run
 into top registers that the top alone times from its own ck_phy registers, while the block's

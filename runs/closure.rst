@@ -661,12 +661,180 @@ at 1cc5aa0 would take the first part's time, the second round with its check (ab
 top's GDS and sign-off (about 65 min) and the own checks and hand-off (about 35 min), about 5 h.
 It was not timed, so the row make_signoff_time stays open.
 
+Seventh build: make signoff at cc4a22c
+--------------------------------------
+
+``make signoff`` ran from a clean clone of cc4a22c with an empty build folder. The lane reached
+its GDS after 53 min (detailed route 36 min 45 s) and passed sign-off with 26 checks. The top's
+first detailed route took 30 min 32 s, and its final check failed as on the sixth build (clock
+slew 68.8 ps, hold -9.2 ps at FF on two endpoints). The first ECO round split two clock nets and
+rerouted 38 nets (detailed route 14 min 53 s), and its check failed on two endpoints at FF
+(-2.3 ps). The second round put in 12 hold buffers at 12 pins and rerouted 24 nets (detailed
+route 15 min 28 s), and its check passed with 49.3 ps of clock slew at TT. The top's sign-off
+took 51 min and ended in SIGNOFF OPEN with 28 checks passed, on the same two lines as before.
+``signoff run signoff/trn_lane.toml --release`` on this lane gave SIGNOFF PASS with 27 checks in
+27 min 19 s.
+
+The final DEF of each level was byte-for-byte the sixth build's, so the layout pictures did not
+change. Of the top's 104 sign-off figures only the bench time differed (23.2 s against 25.9 s),
+and the lane's figures were the same apart from the bench time (25.0 s).
+
+The machine was replaced while the run was in its own checks, about five hours after its start.
+Its log and its end were lost, so this run is not timed, and its own checks and hand-off were not
+recorded. The eighth build repeats it in full.
+
+Eighth build: one make signoff from a clean checkout
+----------------------------------------------------
+
+``make signoff`` ran once from a clean clone of d8878cb with an empty build folder, on a machine
+of the same kind (15 cores) that ran each stage about two and a half times faster than the one
+of the earlier builds (lane detailed route 15 min 42 s against 36 min 45 s). It started at
+20:36:06 and ended at 22:44:06 with status 0, after 2 h 8 min 0 s. The flow's steps, thread counts and results were those of the seventh build:
+
+.. list-table:: Eighth build, make signoff at d8878cb (times from the start of the run)
+   :header-rows: 1
+
+   * - Step
+     - Ended at
+     - Result
+   * - Lane synthesis to GDS (four threads)
+     - 21 min 34 s
+     - detailed route 15 min 42 s, 0 violations
+   * - Lane sign-off (``--record``, four jobs)
+     - 32 min 49 s
+     - SIGNOFF PASS, 26 checks, in 11 min 15 s
+   * - Top synthesis (beside the lane), lane views one corner a session, floorplan, placement,
+       tree, global route (eight threads)
+     - 36 min 17 s
+     - slot report at placement and global route; no overflow
+   * - Top detailed route and final check
+     - 53 min 24 s
+     - detailed route 12 min 46 s; check failed: clock slew 68.8 ps at TT, hold -9.2 ps at FF
+       on two endpoints
+   * - First ECO round
+     - 1 h 8 min 59 s
+     - two clock nets split, 6 hold buffers; check failed on two scan endpoints at FF (-2.3 ps)
+   * - Second ECO round
+     - 1 h 25 min 36 s
+     - 12 hold buffers at 12 pins; check passed, clock slew 49.3 ps at TT
+   * - Top GDS
+     - 1 h 25 min 57 s
+     -
+   * - Top sign-off (``--record``) beside ``make sim-checks``
+     - 1 h 48 min 57 s
+     - SIGNOFF OPEN, 28 checks passed, in 23 min, with ``parasitics`` and ``electrical`` open
+       only on the two 'tool:' rows; ``make sim-checks`` passed in 4 min
+   * - ``make timing-checks``
+     - 2 h 5 min 1 s
+     - every check passed, in 16 min
+   * - ``make handoff-all``
+     - 2 h 8 min 0 s
+     - hand-off views written and read back, pin order and crossing report passed, in 3 min
+
+``signoff run signoff/trn_lane.toml --release --out build/signoff/trn_lane_release -j 4`` ran
+beside the top's ECO rounds and gave SIGNOFF PASS with 27 checks in 11 min 51 s. After the top's
+sign-off, ``signoff run signoff/trn_top.toml --release --out build/signoff/trn_top_release -j 8`` gave
+SIGNOFF FAIL with 29 checks passed in 28 min 38 s: ``parasitics`` and ``electrical`` fail on the
+two 'tool:' rows' lines alone, since a release run counts an open row as a failure.
+
+The lane's sign-off figures equal the seventh build's (setup +147.5 ps at SS, hold +4.8 ps at FF,
+cell area 2,222.1 um2, 11,686 cells at synthesis), and the top's flow checks read the seventh
+build's figures at every step in the table. Both ``--record`` runs rewrote ``runs/signoff.csv``
+with no change, the pin-order check found the top's final DEF equal to the committed pin order,
+and ``make pictures`` drew the four layout pictures byte for byte as committed.
+
+``make sim-checks`` passed: scan shift through the lane's four chains and the top's 36 chains,
+the four-state reset in RTL and in the final netlists, and the divider phase of all nine
+dividers. ``make timing-checks`` gave the sixth build's figures to the tenth of a picosecond:
+
+.. list-table:: Own checks of the eighth build (make timing-checks in make signoff at d8878cb)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Flat timing, func SS: setup / hold
+     - +28.0 / +7.2 ps (phy_sync)
+   * - Flat timing, shift SS: hold
+     - +7.9 ps (phy_sync)
+   * - Flat timing, func FF and shift FF: hold
+     - +5.2 ps
+   * - Skew across the hierarchy at SS, ck_phy / ck_half / ck_quarter
+     - 66.5 / 39.7 / 91.7 ps
+   * - Skew across the hierarchy at FF, ck_phy / ck_half / ck_quarter
+     - 39.4 / 20.0 / 72.0 ps
+   * - Latest insertion at SS, ck_phy / ck_half / ck_quarter (limits 600 / 715 / 715 ps)
+     - 444.0 / 442.1 / 468.2 ps
+   * - ck_phy at the lane clock pins, SS early / late (plan 250 ps, reported only)
+     - 170.0 to 179.6 / 199.2 to 210.4 ps
+   * - ck_phy at the lane clock pins, FF early / late
+     - 114.4 to 122.9 / 134.2 to 143.9 ps
+   * - Clock arrivals at crossing flops, worst at SS (limit 100 ps)
+     - 97.1 ps (command serializer, ck_half to ck_phy)
+   * - Vt mix, SLVT share (whole block, lane, top's own cells)
+     - 15.1%, 17.8%, 4.4%
+   * - Lane utilization, channels
+     - 54.5%, 10.368 um
+
+.. list-table:: ck_phy at each lane's clock pin, eighth build (make timing-checks at d8878cb)
+   :header-rows: 1
+
+   * - Lane
+     - SS early / late
+     - FF early / late
+   * - 0
+     - 178.1 / 208.9 ps
+     - 122.0 / 143.0 ps
+   * - 1
+     - 177.8 / 208.5 ps
+     - 121.6 / 142.6 ps
+   * - 2
+     - 179.6 / 210.4 ps
+     - 122.9 / 143.9 ps
+   * - 3
+     - 178.8 / 209.4 ps
+     - 122.1 / 143.0 ps
+   * - 4
+     - 170.7 / 200.1 ps
+     - 115.1 / 135.0 ps
+   * - 5
+     - 170.0 / 199.2 ps
+     - 114.4 / 134.2 ps
+   * - 6
+     - 170.9 / 200.2 ps
+     - 115.1 / 134.9 ps
+   * - 7
+     - 170.2 / 199.4 ps
+     - 114.4 / 134.2 ps
+
+The arrival is taken at the inputs of the first clock cells behind each lane's pin, on
+sign-off's extraction. The plan gives the trunk 250 ps, which the report states without a
+target. Lanes 0 to 3 read about 9 ps later than lanes 4 to 7 at SS.
+
+``make handoff`` wrote the 24 views, and ``make handoff-check`` read them back (the LEF and the
+three Liberty views match the netlist's 4,220 top ports and the lane's 702, and the six SDC files
+read on their own with no warning). ``make pin-order-check`` passed, and ``make crossing-report``
+wrote ``runs/crossing_arrivals.rst`` with 4,528 paths in seven classes, changed only in the commit
+that its header names.
+
+The run took 2 h 8 min, inside the 5 hours set for it, so the row make_signoff_time is removed.
+On the machine of the earlier builds the same steps took about 5 hours (section Seventh build).
+
+Bench time
+~~~~~~~~~~
+
+The twelve bench runs took 9.3 s of Verilator time in the lane's sign-off and
+8.7 s in the top's, against the plan's 15 s. The seventh build's lane sign-off read 25.0 s
+with the same bench and design, so the figure follows the machine as much as the bench. An
+instruction count (Valgrind callgrind) of the workload run at cc4a22c read 9.83 G instructions,
+and 8.06 G (82%) with the bench driving only the clocks and resets over the same 84 us: most of
+the time is the eight lanes' own evaluation at every ck_phy edge, which no cheaper bench removes.
+On a machine like the earlier one the aim would be missed again.
+
 Not done
 --------
 
-- ``make signoff`` as one uninterrupted run from a clean checkout at 1cc5aa0: not timed (about
-  5 h estimated from the two parts above).
-- The top's release run: its verdict stays OPEN while the two 'tool:' rows stand.
+- The top's release: its release run fails while the two 'tool:' rows stand.
 - The lane's sessions still read their SDC before their parasitics (design review CL-10).
-- The trunk-to-lane clock pin figures in the README come from the fourth build and were not
-  measured again.
+- The first ECO round still leaves hold misses after its clock split, so the sixth to eighth
+  builds needed the second round (design review CL-13), 17 min of the eighth build.
+- The bench's time meets the plan only on the faster machine (section Eighth build).

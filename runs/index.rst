@@ -298,3 +298,21 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - 90,881 um2; IR 1.21%; clock slew 49.3 ps; flat hold SS +7.2 / +7.9; skew 91.7 / 72.0 ps
+   * - make signoff from a clean clone (seventh build)
+     - cc4a22c
+     - lane SIGNOFF PASS (26; 27 with --release); top SIGNOFF OPEN (28 passed, the two 'tool:' rows); own checks not recorded
+     - func SS +28.0, TT +127.7, FF +168.3; shift SS +3,576.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (drc)
+     - same layout as the sixth build; machine replaced during the own checks, not timed
+   * - make signoff from a clean clone, one run (eighth build, release 1.0)
+     - d8878cb
+     - lane SIGNOFF PASS (26; 27 with --release); top SIGNOFF OPEN (28 passed, the two 'tool:' rows); own checks passed
+     - func SS +28.0, TT +127.7, FF +168.3; shift SS +3,576.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (drc)
+     - same layout as the sixth build; trunk to lane pins 199.2 to 210.4 ps late at SS; 2 h 8 min
