@@ -9,11 +9,12 @@ include flow/handoff.mk
 include flow/timing_checks.mk
 include flow/sim_checks.mk
 include flow/handoff_pins.mk
+include flow/eco1.mk
 
 # FUNCTION
 # The bench, its rules and mutants, once for each level. Each run has its own report folder,
 # because signoff empties the folder it writes.
-.PHONY: model bench-top bench-lane function-top function-lane
+.PHONY: model bench-top bench-lane function-top function-lane function-eco1
 
 model:
 	python3 model/trn_model.py --self-test
@@ -32,6 +33,11 @@ function-top:
 
 function-lane:
 	signoff run signoff/trn_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/lane-function
+
+# Revision 2 (ECO 1): the patched copy's bench and mutants, the released ones above staying as
+# they are.
+function-eco1: eco1-src
+	signoff run signoff/trn_top_eco1.toml --only lock,design,bench,mutants --out $(CI_OUT)/eco1-function
 
 # CONSTRAINTS BEFORE ROUTING
 .PHONY: early-lane early-top
@@ -56,7 +62,7 @@ ci-flow:
 
 test:
 	$(MAKE) model
-	$(MAKE) -j3 --output-sync=target function-top function-lane ci-flow
+	$(MAKE) -j4 --output-sync=target function-top function-lane function-eco1 ci-flow
 
 # SIGN-OFF
 # Both levels from the sources to GDS, the sign-off command at each level with its record, and the

@@ -625,7 +625,7 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 32'h5452_4E01
+     - 32'h5452_4E02 (revision 2). Revision 1 reads 32'h5452_4E01.
    * - 0x0004
      - CONTROL
      - RW
@@ -673,7 +673,7 @@ Register map
      - LANE_CFG
      - WO
      - Writes reg_wdata to configuration address a (0 to 0x3F) of lane L (0 to 7). L = 8 writes
-       all lanes.
+       all lanes. A write to TRAINED (a = 0x10 to 0x17) reaches no lane from revision 2.
    * - 0x4000 + 4e
      - TABLE[e]
      - RW
@@ -698,15 +698,21 @@ Register notes
   whenever BURST or SETTLE change.
 - A TABLE write stores [27:0] and sets the valid bit whatever [31] holds. It also sends
   [21:0] to lane ``e/8`` as TRAINED[``e%8``], which the lane applies in its next update window.
-- A LANE_CFG write to STEPS (a = 0x0C) also updates the top's copy of that lane's STEPS. A
-  LANE_CFG write to TRAINED reaches the lane but not the table. Software therefore writes trained
-  codes through TABLE.
+- A LANE_CFG write to STEPS (a = 0x0C) also updates the top's copy of that lane's STEPS.
+- TABLE is the only path to a lane's trained codes. A LANE_CFG write to TRAINED (a = 0x10 to
+  0x17, one lane or L = 8) is acknowledged like any other write and changes no lane, so a lane
+  never applies codes that TABLE does not hold. The search's own TRAINED updates and the TRAINED
+  copy of a TABLE write reach the lanes as before.
+- In revision 1 (ID 32'h5452_4E01) a LANE_CFG write to TRAINED reached the lane but not the
+  table, and software had to write trained codes through TABLE to keep the two equal.
 
 Lane configuration
 ------------------
 
 The lane registers are written over the configuration bus (cfg_wr, cfg_addr, cfg_data) and
-cannot be read back. Writes to addresses not listed are ignored.
+cannot be read back. Writes to addresses not listed are ignored. From revision 2 the top puts
+TRAINED on the bus only for the search's updates and the copy of a TABLE write, never for a
+LANE_CFG register write.
 
 .. list-table::
    :header-rows: 1

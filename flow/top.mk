@@ -213,16 +213,22 @@ $(eval $(call top_eco_round,6_6_eco2_plan,6_5_eco_finish,eco2,6_7_eco2_groute,6_
 # Map control 4, the contour search, the table, the register port and the retrain scheduler share
 # the slot. Its cell density after placement and its track use after the first global route are
 # reported apart.
-$(TOP_BUILD)/reports/slot_place.txt: $(TOP_BUILD)/3_1_place.odb scripts/slot_congestion.tcl
-	SLOT_DB=$< SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_place.log scripts/slot_congestion.tcl
+$(TOP_BUILD)/stamps/slot_place: $(TOP_BUILD)/3_1_place.odb scripts/slot_congestion.tcl top-force
+	$(call top_stamp,)
 
-$(TOP_BUILD)/reports/slot_groute.txt: $(TOP_BUILD)/5_1_groute_slow.odb scripts/slot_congestion.tcl
-	SLOT_DB=$< SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_groute.log scripts/slot_congestion.tcl
+$(TOP_BUILD)/stamps/slot_groute: $(TOP_BUILD)/5_1_groute_slow.odb scripts/slot_congestion.tcl top-force
+	$(call top_stamp,)
+
+$(TOP_BUILD)/reports/slot_place.txt: $(TOP_BUILD)/stamps/slot_place
+	SLOT_DB=$(TOP_BUILD)/3_1_place.odb SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_place.log scripts/slot_congestion.tcl
+
+$(TOP_BUILD)/reports/slot_groute.txt: $(TOP_BUILD)/stamps/slot_groute
+	SLOT_DB=$(TOP_BUILD)/5_1_groute_slow.odb SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_groute.log scripts/slot_congestion.tcl
 
 # FINAL CHECK
 # Setup and hold in both modes at both corners, slew and capacitance at the slow corner, and clock
 # pin slew at TT, all on the stage's own extraction. Every session runs, and the check fails when
-# any of them did. $(1) is the stage.
+# any of them did. $(1) is the stage and $(2) its build folder.
 TOP_CHECK_SESSIONS = flow_slow flow_fast flow_shift_slow flow_shift_fast
 TOP_CHECK_SCRIPTS = flow/scripts/top_final_check.tcl flow/scripts/top_checks.tcl flow/scripts/top_clock_slew.tcl
 
@@ -230,15 +236,15 @@ define top_final_check
 ( status=0; \
   for session in $(TOP_CHECK_SESSIONS); do \
     mode=$${session%_*}; corner=$${session##*_}; \
-    CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$(TOP_BUILD)/$(1).odb CHECK_SPEF=$(TOP_BUILD)/$(1).spef \
-      CHECK_REPORT=$(TOP_BUILD)/reports/check_$(1)_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
+    CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$(2)/$(1).odb CHECK_SPEF=$(2)/$(1).spef \
+      CHECK_REPORT=$(2)/reports/check_$(1)_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
       STAGE_CLOCKS='ck_phy ck_half ck_quarter ck_reg' \
-      $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/check_$(1)_$$session.log flow/scripts/top_final_check.tcl || status=1; \
+      $(TOP_OPENROAD) -log $(2)/logs/check_$(1)_$$session.log flow/scripts/top_final_check.tcl || status=1; \
   done; \
-  CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$(TOP_BUILD)/$(1).odb SLEW_SPEF=$(TOP_BUILD)/$(1).spef \
-    CLOCK_SLEW_REPORT=$(TOP_BUILD)/reports/check_$(1)_clock_slew.txt \
-    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/check_$(1)_clock_slew.log flow/scripts/top_clock_slew.tcl || status=1; \
-  cat $(TOP_BUILD)/reports/check_$(1)_*.txt > $(TOP_BUILD)/reports/check_$(1).txt; \
+  CLOCK_SLEW_ACTION=check CLOCK_SLEW_INPUT=$(2)/$(1).odb SLEW_SPEF=$(2)/$(1).spef \
+    CLOCK_SLEW_REPORT=$(2)/reports/check_$(1)_clock_slew.txt \
+    $(TOP_OPENROAD) -log $(2)/logs/check_$(1)_clock_slew.log flow/scripts/top_clock_slew.tcl || status=1; \
+  cat $(2)/reports/check_$(1)_*.txt > $(2)/reports/check_$(1).txt; \
   exit $$status )
 endef
 
@@ -265,18 +271,20 @@ TOP_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
                $(abspath $(TOP_LANE_VIEWS)/trn_lane.lef)
 # The routed top is final when it passes the final check. Otherwise the ECO mends it; when the
 # first round's result fails, the second round mends that, and its result must pass.
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) \
-                        $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
+$(TOP_BUILD)/stamps/final_check: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) top-force
+	$(call top_stamp,)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final_check $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
 	rm -f $(TOP_BUILD)/reports/check_*
-	if $(call top_final_check,6_1_finish); then \
+	if $(call top_final_check,6_1_finish,$(TOP_BUILD)); then \
 	  stage=6_1_finish; \
 	else \
 	  $(MAKE) $(TOP_BUILD)/6_5_eco_finish.odb || exit 1; \
-	  if $(call top_final_check,6_5_eco_finish); then \
+	  if $(call top_final_check,6_5_eco_finish,$(TOP_BUILD)); then \
 	    stage=6_5_eco_finish; \
 	  else \
-	    $(MAKE) $(TOP_BUILD)/6_9_eco2_finish.odb && $(call top_final_check,6_9_eco2_finish) || exit 1; \
+	    $(MAKE) $(TOP_BUILD)/6_9_eco2_finish.odb && $(call top_final_check,6_9_eco2_finish,$(TOP_BUILD)) || exit 1; \
 	    stage=6_9_eco2_finish; \
 	  fi; \
 	fi; \

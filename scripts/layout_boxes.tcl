@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
     set kind [expr {[string match trn_* [$master getName]] ? "block" : "macro"}]
   } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
     set kind cell
+    if {[info exists ::env(PICTURE_MARK)] && [string match $::env(PICTURE_MARK) [$inst getName]]} {
+      set kind mark
+    }
   } else {
     continue
   }
