@@ -10,6 +10,7 @@ include flow/timing_checks.mk
 include flow/sim_checks.mk
 include flow/handoff_pins.mk
 include flow/eco1.mk
+include flow/eco1_checks.mk
 
 # FUNCTION
 # The bench, its rules and mutants, once for each level. Each run has its own report folder,
@@ -66,25 +67,46 @@ test:
 
 # SIGN-OFF
 # Both levels from the sources to GDS, the sign-off command at each level with its record, and the
-# project's own checks on the final databases. The top's synthesis runs beside the lane's build and
-# the lane's sign-off beside the top's build; the top's sign-off runs beside the simulations of the
-# final netlists, and the flat timing checks, which read its extraction, come last. Every part
-# runs, and the target fails when any did. Thread counts are pinned: the lane's flow takes 4, the
-# top's 8, the lane's sign-off 4 and the top's 12.
+# project's own checks on the final databases, then ECO 1 on the released top with its own
+# sign-off and checks. The top's synthesis runs beside the lane's build and the lane's sign-off
+# beside the top's build. The top's sign-off runs beside the ECO's stages, the release's own
+# checks beside the ECO's sign-off and simulations, and the hand-off, written from the ECO's
+# database, beside the ECO's flat timing. Every part runs, and the target fails when any did.
+# Thread counts are pinned: the lane's flow takes 4, the top's flow and the ECO's stages 8, the
+# lane's sign-off 4, the top's 8 and the ECO's 8.
 SIGNOFF_LANE_JOBS = 4
-SIGNOFF_TOP_JOBS = 12
+SIGNOFF_TOP_JOBS = 8
 
 .PHONY: signoff signoff-lane signoff-top signoff-build handoff-all
 
 signoff:
 	@status=0; \
 	$(MAKE) -k -j3 --output-sync=target signoff-lane signoff-build || status=1; \
-	$(MAKE) -k -j2 --output-sync=target signoff-top sim-checks || status=1; \
-	$(MAKE) -k timing-checks || status=1; \
-	$(MAKE) -k handoff-all || status=1; \
+	$(MAKE) -k -j2 --output-sync=target signoff-top eco1-build || status=1; \
+	$(MAKE) -k -j4 --output-sync=target timing-checks sim-checks eco1-signoff eco1-sim-checks || status=1; \
+	$(MAKE) -k -j2 --output-sync=target handoff-all eco1-timing-all || status=1; \
 	exit $$status
 
 signoff-build: $(TOP_BUILD)/final.gds
+
+# ECO 1
+# Revision 2 on the released top (flow/eco1.mk): its stages beside the top's sign-off, its own
+# sign-off and simulations beside the release's own checks, and its flat timing, pin order and
+# crossing report beside the hand-off, which is written from the ECO's database.
+SIGNOFF_ECO1_JOBS = 8
+
+.PHONY: eco1-build eco1-signoff eco1-timing-all
+
+eco1-build: $(ECO1_BUILD)/final.gds $(ECO1_FAULTS) eco1-src
+
+eco1-signoff: eco1-build
+	signoff run signoff/trn_top_eco1.toml --record -j $(SIGNOFF_ECO1_JOBS)
+
+eco1-timing-all:
+	@status=0; \
+	$(MAKE) -k -j$(ECO1_JOBS) --output-sync=target eco1-timing-checks eco1-pin-order-check || status=1; \
+	$(MAKE) -k eco1-crossing-report || status=1; \
+	exit $$status
 
 # The hand-off views with their read-back check, the pin order against the committed file, and the
 # crossing-arrival report from the flat sessions.

@@ -43,7 +43,7 @@ pin-order-check-bad:
 # CROSSING ARRIVALS
 # The report reads the clock-arrival check's output of the functional flat sessions at SS and FF,
 # which make clock-arrivals writes. It runs no timing of its own.
-CROSSING_REPORT = runs/crossing_arrivals.rst
+CROSSING_REPORT ?= runs/crossing_arrivals.rst
 
 crossing-report:
 	python3 scripts/crossing_report.py $(TIMING_CHECKS_DIR)/clock_arrivals $(CROSSING_REPORT)

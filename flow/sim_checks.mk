@@ -8,6 +8,9 @@ SIM_TOP_DB ?= $(TOP_BUILD)/final.odb
 SIM_LANE_CHAINS = $(LANE_BUILD)/reports/scan_chains.txt
 SIM_TOP_CHAINS = $(TOP_BUILD)/reports/scan_chains.txt
 
+# The folder that holds rtl/, tb/ and tests/cases, such as a patched copy of the sources
+SIM_SOURCE ?= .
+
 # CELL MODELS
 # Generated from the kit's Liberty into the build folder, with hand-written clock gates.
 SIM_CELLS = $(SIM_BUILD)/cells/asap7_cells.v
@@ -17,10 +20,11 @@ $(SIM_CELLS): scripts/sim/cell_models.tcl
 	CELL_MODELS=$@ yosys -q -l $(@D)/cell_models.log -c scripts/sim/cell_models.tcl
 
 SIM_ENV = SIM_THREADS=$(SIM_THREADS) SIM_CELLS=$(SIM_CELLS) SIM_LANE_DB=$(SIM_LANE_DB) \
-          SIM_TOP_DB=$(SIM_TOP_DB) SIM_LANE_CHAINS=$(SIM_LANE_CHAINS) SIM_TOP_CHAINS=$(SIM_TOP_CHAINS)
+          SIM_TOP_DB=$(SIM_TOP_DB) SIM_LANE_CHAINS=$(SIM_LANE_CHAINS) SIM_TOP_CHAINS=$(SIM_TOP_CHAINS) \
+          SIM_SOURCE=$(SIM_SOURCE)
 
 # CHECKS
-# Each writes build/checks/CHECK/summary.txt, whose last line is PASS or FAIL, and fails make on FAIL.
+# Each writes $(SIM_BUILD)/CHECK/summary.txt, whose last line is PASS or FAIL, and fails make on FAIL.
 .PHONY: sim-checks sim-scan-lane sim-scan-top sim-reset-x sim-divider-phase sim-checks-bad
 
 sim-checks: sim-scan-lane sim-scan-top sim-reset-x sim-divider-phase

@@ -1,8 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import re
+import sys
+import textwrap
 from pathlib import Path
 from string import Template
+
+# REVISIONS
+# The ID register's value in each revision's RTL, the revision's name and what it changed.
+REVISIONS = {
+    "1": ("32'h5452_4E01", "release 1.0", "ID reads {id}, as ID_VALUE in {package} gives it."),
+    "2": ("32'h5452_4E02", "ECO 1 on release 1.0",
+          "The ECO changes the register file alone: ID reads {id}, as ID_VALUE in {package} gives it, "
+          "and a LANE_CFG write to TRAINED is acknowledged and reaches no lane."),
+}
 
 
 def digest(path):
@@ -17,6 +29,26 @@ def table_rows(rows):
     return "\n".join(f"   * - {first}\n     - {second}" for first, second in rows)
 
 
+def package_id(path):
+    match = re.search(r"\bID_VALUE\s*=\s*(32'h[0-9A-Fa-f_]+)\s*;", Path(path).read_text())
+    if not match:
+        sys.exit(f"handoff_readme.py: {path} gives no ID_VALUE")
+    return match.group(1)
+
+
+def revision_text(revision, package, base_db):
+    value, name, change = REVISIONS[revision]
+    found = package_id(package)
+    if found != value:
+        sys.exit(f"handoff_readme.py: {package} gives ID {found}, and revision {revision} reads {value}")
+    text = f"These are the views of revision {revision}, {name}. "
+    text += change.format(id=value, package=f"``{package}``")
+    if base_db:
+        text += (f" It was made on the routed top of release 1.0, ``{base_db}``, whose digest is listed below"
+                 " with those of the databases of these views, and the lane is release 1.0's.")
+    return textwrap.fill(text, 99, break_on_hyphens=False, break_long_words=False)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--template", required=True)
@@ -24,6 +56,10 @@ def main():
     parser.add_argument("--lane-db", required=True)
     parser.add_argument("--top-db", required=True)
     parser.add_argument("--top-gds", required=True)
+    parser.add_argument("--revision", required=True, choices=sorted(REVISIONS))
+    parser.add_argument("--package", required=True, help="RTL package that gives the ID of the top's sources")
+    parser.add_argument("--base-db", help="release database that an ECO was made on")
+    parser.add_argument("--command", default="make handoff")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
@@ -37,11 +73,16 @@ def main():
         state = "No file that the views are made from differed from that commit."
 
     databases = [(f"``{path}``", digest(path)) for path in (arguments.lane_db, arguments.top_db, arguments.top_gds)]
+    if arguments.base_db:
+        databases.append((f"``{arguments.base_db}``, release 1.0, which the ECO was made on",
+                          digest(arguments.base_db)))
     insertion = [(corner, (folder / "trn_lane" / f"trn_lane_insertion_{corner}.txt").read_text().strip())
                  for corner in ("slow", "typical", "fast")]
 
+    revision = revision_text(arguments.revision, arguments.package, arguments.base_db)
     text = Template(Path(arguments.template).read_text()).substitute(
-        commit=commit, source_state=state, databases=table_rows(databases), lane_insertion=table_rows(insertion))
+        command=arguments.command, revision=revision, commit=commit, source_state=state,
+        databases=table_rows(databases), lane_insertion=table_rows(insertion))
     Path(arguments.output).write_text(text)
 
 

@@ -4,6 +4,7 @@
 # check with FAIL, so a check that cannot run never passes.
 set summary_lines {}
 set sim_dir [file dirname [file normalize [info script]]]
+set project_root [pwd]
 
 proc note {line} {
   global summary_lines
@@ -34,10 +35,11 @@ proc run_check {out_dir body} {
 }
 
 # TOOLS
-# A tool runs under a time limit with its output in a log. A non-zero exit stops the check.
+# A tool runs under a time limit with its output in a log. A non-zero exit stops the check. The
+# log is named from the project root, also for a tool that runs in the source root.
 proc run_tool {log seconds args} {
   set start [clock seconds]
-  set status [catch {exec timeout $seconds {*}$args > $log 2>@1} message]
+  set status [catch {exec timeout $seconds {*}$args > [file join $::project_root $log] 2>@1} message]
   set elapsed [expr {[clock seconds] - $start}]
   if {$status} {
     if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
@@ -61,6 +63,24 @@ proc read_text {path} {
   return $text
 }
 
+# SOURCES
+# The RTL, the benches and the bench's cases come from SIM_SOURCE, the project root by default.
+set source_root [expr {[info exists ::env(SIM_SOURCE)] ? $::env(SIM_SOURCE) : "."}]
+if {$source_root ne "."} {
+  note "RTL and benches from $source_root"
+}
+
+proc source_path {name} {
+  if {$::source_root eq "."} {
+    return $name
+  }
+  return [file join $::source_root $name]
+}
+
+proc bench_models {} {
+  lsort [glob [source_path tb/models/*.v]]
+}
+
 # NETLISTS
 # Physical-only cells are left out by the writer, and the netlist is rewritten on every run so
 # that it always follows its database.
@@ -73,14 +93,15 @@ proc write_netlist {db netlist log} {
 }
 
 # RTL COPIES
-# A check reads a copy of rtl/ in its own folder, with the fault patch applied when it is given
-# one. Icarus does not parse concurrent assertions, so strip_assertions takes them out of the
-# copy; the testbench runs in Verilator keep them.
+# A check reads a copy of the source root's rtl/ in its own folder, with the fault patch applied
+# when it is given one. Icarus does not parse concurrent assertions, so strip_assertions takes
+# them out of the copy; the testbench runs in Verilator keep them.
 proc rtl_copy {out_dir fault {strip_assertions 0}} {
   set root $out_dir/source
   file delete -force $root
   file mkdir $root
-  file copy rtl $root/rtl
+  require_file [source_path rtl]
+  file copy [source_path rtl] $root/rtl
   if {$fault ne ""} {
     require_file $fault
     run_tool $out_dir/patch.log 60 patch -p1 -d $root -i [file normalize $fault]

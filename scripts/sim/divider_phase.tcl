@@ -12,8 +12,8 @@ run_check $out_dir {
   set rtl_dir [rtl_copy $out_dir $fault]
   set sources [rtl_files $rtl_dir]
   require_file $::env(SIM_CELLS)
-  lappend sources [file normalize $::env(SIM_CELLS)] {*}[lsort [glob tb/models/*.v]]
-  lappend sources tb/trn_top_tb.sv $::sim_dir/divider_monitor.sv
+  lappend sources [file normalize $::env(SIM_CELLS)] {*}[bench_models]
+  lappend sources [source_path tb/trn_top_tb.sv] $::sim_dir/divider_monitor.sv
 
   # BUILD AND RUN
   # The testbench's own divider-phase run, with a monitor bound into each of the nine dividers.
@@ -27,9 +27,14 @@ run_check $out_dir {
   set passed 1
 
   # A failed assertion stops the run. Its log is still read, so that the monitor's findings up to
-  # that point are reported.
-  if {[catch {run_tool $out_dir/run.log 600 $out_dir/obj/Vtrn_top_tb +verilator+seed+1 \
-      +test=divider_phase +period_ns=0.94118} run_seconds]} {
+  # that point are reported. The bench opens its cases as tests/cases/NAME in the folder that it
+  # runs in, so it runs in the source root.
+  set binary [file join $::project_root $out_dir/obj/Vtrn_top_tb]
+  cd $::source_root
+  set stopped [catch {run_tool $out_dir/run.log 600 $binary +verilator+seed+1 \
+      +test=divider_phase +period_ns=0.94118} run_seconds]
+  cd $::project_root
+  if {$stopped} {
     note "run stopped: $run_seconds"
     note "  [lindex [split [string trim [read_text $out_dir/run.log]] \n] end-2]"
     set passed 0

@@ -30,7 +30,9 @@ proc run_reset {vvp log release_phase} {
 run_check $out_dir {
   set passed 1
   require_file $::env(SIM_CELLS)
-  set models [list [file normalize $::env(SIM_CELLS)] {*}[lsort [glob tb/models/*.v]]]
+  set models [list [file normalize $::env(SIM_CELLS)] {*}[bench_models]]
+  set bench [source_path tb/reset_x_tb.sv]
+  require_file $bench
 
   note "control outputs: ctl_slot_valid, phy_cmd, reg_ack, phase_half, phase_quarter"
   note "data outputs with a reset value: phy_code, reg_rdata"
@@ -41,7 +43,7 @@ run_check $out_dir {
   if {"rtl" in $levels} {
     set rtl_dir [rtl_copy $out_dir $fault 1]
     run_tool $out_dir/rtl_build.log 600 iverilog -g2012 -o $out_dir/rtl.vvp -s reset_x_tb \
-      {*}[rtl_files $rtl_dir] tb/reset_x_tb.sv {*}$models
+      {*}[rtl_files $rtl_dir] $bench {*}$models
     note "RTL[expr {$fault eq "" ? "" : " with $fault"}]"
     for {set phase 0} {$phase < 4} {incr phase} {
       if {![run_reset $out_dir/rtl.vvp $out_dir/rtl_release_$phase.log $phase]} {
@@ -57,7 +59,7 @@ run_check $out_dir {
     write_netlist $::env(SIM_LANE_DB) $out_dir/trn_lane.v $out_dir/netlist_lane.log
     write_netlist $::env(SIM_TOP_DB) $out_dir/trn_top.v $out_dir/netlist_top.log
     run_tool $out_dir/netlist_build.log 1800 iverilog -g2012 -o $out_dir/netlist.vvp -s reset_x_tb \
-      $out_dir/trn_top.v $out_dir/trn_lane.v tb/reset_x_tb.sv {*}$models
+      $out_dir/trn_top.v $out_dir/trn_lane.v $bench {*}$models
     note "netlists from $::env(SIM_TOP_DB) and $::env(SIM_LANE_DB)"
     if {![run_reset $out_dir/netlist.vvp $out_dir/netlist_release_0.log 0]} {
       set passed 0

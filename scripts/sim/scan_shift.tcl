@@ -82,13 +82,15 @@ run_check $out_dir {
   close $lengths
 
   # NETLISTS
-  set sources [list [file normalize tb/scan_shift_tb.sv]]
+  set bench [source_path tb/scan_shift_tb.sv]
+  require_file $bench
+  set sources [list [file normalize $bench]]
   write_netlist $::env(SIM_LANE_DB) $out_dir/trn_lane.v $out_dir/netlist_lane.log
   lappend sources [file normalize $out_dir/trn_lane.v]
   note "lane netlist from $::env(SIM_LANE_DB)"
   if {$level eq "top"} {
     write_netlist $::env(SIM_TOP_DB) $out_dir/trn_top.v $out_dir/netlist_top.log
-    lappend sources [file normalize $out_dir/trn_top.v] {*}[lsort [glob tb/models/*.v]]
+    lappend sources [file normalize $out_dir/trn_top.v] {*}[bench_models]
     note "top netlist from $::env(SIM_TOP_DB)"
   }
   require_file $::env(SIM_CELLS)
