@@ -370,3 +370,36 @@ and the run that covers an item gives its commit in its run record.
        rounds.
      - Final check of ``make top-final`` in make signoff at 1cc5aa0 and at d8878cb; run record
        Closure on the corrected outline, sections Sixth build and Eighth build.
+
+Change items
+============
+
+These items are changes asked for after release 1.0. Each is made as an ECO on the released
+databases, with its RTL and bench changes as patches in ``eco/``, and has its own sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - In revision 1 a LANE_CFG write to TRAINED reaches the lane's pending codes but not the
+       table. Software that writes trained codes that way leaves the lane applying codes that
+       TABLE does not hold. A later retrain then sweeps around the lane's codes while the search
+       takes the table's word as its center, and its result is offset.
+     - Serious
+     - Revision 2 (ECO 1 on release 1.0): a LANE_CFG write to TRAINED is acknowledged and reaches
+       no lane, so the table is the only path, and ID reads 32'h5452_4E02. The search's own
+       TRAINED updates and the TRAINED copy of a TABLE write are unchanged. Seven cells in the
+       register file, planned from the released netlist (run record ECO 1).
+     - Bench of the patched copy, in ECO 1's sign-off and ``make test``: test=phase_sweep (writes
+       to one lane and to L = 8 among a search's TRAINED updates), test=reg_during_training
+       (writes to lane 7 and L = 8 while every channel sweeps) and test=reg_reset (the write as
+       the first access after rst_reg_n). Each is followed by a TABLE write that reaches its lane
+       and a check of every lane's codes and TABLE words, and every run reads ID. The same bench
+       fails on the revision 1 RTL.
