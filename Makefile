@@ -97,7 +97,9 @@ SIGNOFF_ECO1_JOBS = 8
 
 .PHONY: eco1-build eco1-signoff eco1-timing-all
 
-eco1-build: $(ECO1_BUILD)/final.gds $(ECO1_FAULTS) eco1-src
+# The patched RTL's synthesis is the sign-off's files.synth, for equivalence, size and gate-level
+# simulation.
+eco1-build: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth/trn_top.v $(ECO1_FAULTS) eco1-src
 
 eco1-signoff: eco1-build
 	signoff run signoff/trn_top_eco1.toml --record -j $(SIGNOFF_ECO1_JOBS)
