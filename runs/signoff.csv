@@ -29,3 +29,19 @@ trn_top,setup_slack_ns,0.028017
 trn_top,synth_cells,23691
 trn_top,timed_endpoints,34516
 trn_top,wire_length_um,437372
+trn_top_eco1,bench_grant_latency_half_cycles,3
+trn_top_eco1,bench_map_search_cycles,270
+trn_top_eco1,cell_area_um2,4139.33
+trn_top_eco1,core_area_um2,89382.5
+trn_top_eco1,die_area_um2,90881.2
+trn_top_eco1,excepted_endpoints,6032
+trn_top_eco1,exceptions,20
+trn_top_eco1,hold_slack_ns,0.00523
+trn_top_eco1,max_delays_ns,10.9412
+trn_top_eco1,multicycles,10
+trn_top_eco1,period_ns,0.941176
+trn_top_eco1,power_mw,67.874
+trn_top_eco1,setup_slack_ns,0.027701
+trn_top_eco1,synth_cells,23615
+trn_top_eco1,timed_endpoints,34516
+trn_top_eco1,wire_length_um,437507
