@@ -176,7 +176,35 @@ build/trn_top_eco1/synth/trn_top.v", since ``eco1-build`` did not name the patch
 synthesis. Commit 9b65175 adds it, and ``make eco1-signoff`` on the same build folder (32 min)
 gave SIGNOFF OPEN trn_top_eco1: 29 passed, open only parasitics and electrical on the released
 top's 'tool:' rows with the same lines; equiv 6 of 6, size, gatesim 24 of 24, frozen 5 of 5 and
-goals passed. A single clean ``make signoff`` at 9b65175 was not run, so that item is open.
+goals passed.
+
+One ``make signoff`` from a clean clone of c7c2594 (build folder empty at the start) ran from
+16:15 to 21:03 UTC, 17,259 s (4 h 47 min 39 s), and make ended with status 0. The machine had
+15 cores; the lane reached its GDS after 43 min, its detailed-route stage taking 32 min 41 s
+(from the stage files' times), against 21 min 34 s and 15 min 42 s on the machine of the eighth
+build and 53 min and 36 min 45 s on that of the seventh (run record Closure on the corrected
+outline). It was of the slower kind, and the whole run stayed under the 5 hours asked of such a
+machine. In that run:
+
+- release 1.0: lane SIGNOFF PASS (26 checks), top SIGNOFF OPEN (28 passed; open only parasitics
+  and electrical, the two 'tool:' rows, with the lines quoted above: 4,032 of 34,748 loaded nets
+  at SS, TT and FF, and 4,032 ports). Setup and hold equal release 1.0's in every mode and corner.
+- ECO 1 built with the same seven cells; its sign-off gave SIGNOFF OPEN trn_top_eco1, 29 passed,
+  open only parasitics (4,032 of 34,755 loaded nets, at each corner) and electrical (4,032
+  ports), the released top's 'tool:' rows. frozen passed 5 of 5 (0 changes in placement, pins,
+  pin order, outline and clock tree); goals passed 6 of 6 (cells_added 7, cells_removed 0,
+  nets_rerouted 19 of at most 36, die 90,881 um2, both bench figures); equiv 6 of 6, bench 16 of
+  16, gatesim 24 of 24, coverage 4 of 4, mutants 2 of 2, drc 3 of 3 (0 violations), lvs 7 of 7.
+- Sign-off slack of the ECO, setup func SS / TT / FF +27.7 / +127.7 / +168.3 ps and shift
+  +3,576.0 / +3,784.2 / +3,895.3 ps; hold func +30.7 / +15.7 / +5.2 ps and shift +11.8 / +15.7 /
+  +5.2 ps. Only func SS setup differs from release 1.0's (+28.0 ps). Clock slew at TT 49.3 ps,
+  IR drop 1.21% (VDD) and 1.09% (VSS), power 67.9 mW.
+- Own checks on the ECO's database, all passed: flat timing (func SS setup +27.7, hold +7.2; func
+  FF setup +154.7, hold +5.2; shift SS hold +7.9; shift FF hold +5.2 ps), clock arrivals at the
+  crossing flops (``runs/eco1_crossing_arrivals.rst``), insertion and skew (ck_quarter across the
+  hierarchy 91.7 ps at SS and 72.0 ps at FF), Vt mix, lane area, pin order against the committed
+  file, scan shift through every chain, the four-state reset and the divider phase; then the
+  hand-off views of revision 2 and their read-back check.
 
 Not changed: ``flow/scripts/eco1_edit.tcl`` repeats the incremental-route block of the release's
 ECO script and a net query of its clock script, which stay frozen.

@@ -316,3 +316,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - same layout as the sixth build; trunk to lane pins 199.2 to 210.4 ps late at SS; 2 h 8 min
+   * - make signoff from a clean clone, one run (ECO 1 on release 1.0, release 1.1)
+     - c7c2594
+     - lane SIGNOFF PASS (26); top SIGNOFF OPEN (28 passed, the two 'tool:' rows); ECO 1 SIGNOFF OPEN (29 passed, the same two 'tool:' rows; frozen 5/5, goals 6/6, equiv 6/6); own checks on both databases passed
+     - ECO 1: func SS +27.7, TT +127.7, FF +168.3; shift SS +3,576.0 (release 1.0 unchanged)
+     - 0
+     - +5.2
+     - 0
+     - 0 (drc)
+     - seven cells added, 19 nets routed again; flat hold SS +7.2 / +7.9; skew 91.7 / 72.0 ps; 4 h 47 min 39 s on a machine of the slower kind (run record ECO 1)
