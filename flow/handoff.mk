@@ -7,21 +7,17 @@ HANDOFF_TIMEOUT = 1800
 # uncommitted changes to these files unless HANDOFF_UNCOMMITTED=1, and the folder's README then
 # lists them.
 HANDOFF_LANE_DB ?= $(LANE_BUILD)/final.odb
-HANDOFF_TOP_DB ?= build/trn_top_eco1/final.odb
-HANDOFF_TOP_GDS ?= build/trn_top_eco1/final.gds
+HANDOFF_TOP_DB ?= $(TOP_BUILD)/final.odb
+HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final.gds
 HANDOFF_SOURCES = flow/handoff.mk flow/handoff $(wildcard flow/scripts/handoff_*.tcl scripts/handoff_*.py) \
                   flow/scripts/lane_views.tcl flow/scripts/clock_procs.tcl flow/sdc/trn_lane_view.sdc \
                   flow/sdc/trn_top.sdc flow/sdc/trn_top_func.sdc flow/sdc/trn_top_shift.sdc \
                   signoff/trn_top.toml signoff/trn_top.limits.toml
 
 # REVISION
-# The views are revision 2, ECO 1 on release 1.0: the ECO's top on the release's lane. The README
-# states the ID that the RTL package of the top's sources gives, and the release database that the
-# ECO started from.
+# The README states the ID that the RTL package gives, which must match the revision named here.
 HANDOFF_REVISION ?= 2
-HANDOFF_PACKAGE ?= build/eco1/src/rtl/trn_pkg.sv
-HANDOFF_BASE_DB ?= $(TOP_BUILD)/final.odb
-HANDOFF_TARGET ?= handoff
+HANDOFF_PACKAGE ?= rtl/trn_pkg.sv
 
 HANDOFF_TOP = $(HANDOFF_DIR)/trn_top
 HANDOFF_LANE = $(HANDOFF_DIR)/trn_lane
@@ -98,8 +94,7 @@ $(HANDOFF_TOP)/trn_top.gds:
 $(HANDOFF_DIR)/README.rst: flow/handoff/README.rst.in $(HANDOFF_VIEWS) $(HANDOFF_TOP)/trn_top.gds
 	python3 scripts/handoff_readme.py --template $< --folder $(HANDOFF_DIR) --lane-db $(HANDOFF_LANE_DB) \
 	  --top-db $(HANDOFF_TOP_DB) --top-gds $(HANDOFF_TOP_GDS) --revision $(HANDOFF_REVISION) \
-	  --package $(HANDOFF_PACKAGE) $(if $(HANDOFF_BASE_DB),--base-db $(HANDOFF_BASE_DB)) \
-	  --command "make $(HANDOFF_TARGET)" --output $@
+	  --package $(HANDOFF_PACKAGE) --command "make handoff" --output $@
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
@@ -111,25 +106,13 @@ handoff:
 	@changed="$$(git --no-optional-locks status --porcelain -- $(HANDOFF_SOURCES))"; \
 	if [ -n "$$changed" ] && [ "$(HANDOFF_UNCOMMITTED)" != 1 ]; then \
 	  echo "The hand-off is made from committed files only, and these differ:"; echo "$$changed"; exit 1; fi
-	@for input in $(HANDOFF_LANE_DB) $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PACKAGE) $(HANDOFF_BASE_DB); do \
+	@for input in $(HANDOFF_LANE_DB) $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PACKAGE); do \
 	  [ -s $$input ] || { echo "No $$input to make the hand-off from"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_TOP) $(HANDOFF_LANE)
 	git rev-parse --short HEAD > $(HANDOFF_WORK)/commit.txt
 	git --no-optional-locks status --porcelain -- $(HANDOFF_SOURCES) > $(HANDOFF_WORK)/uncommitted.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(HANDOFF_JOBS) handoff-views
-
-# RELEASE 1.0
-# Revision 1 from the release's databases and RTL, in a folder of its own. The checks take the
-# folder as well: make handoff-check HANDOFF_DIR=build/handoff_release_1.0
-HANDOFF_RELEASE_DIR = build/handoff_release_1.0
-
-.PHONY: handoff-release-1.0
-
-handoff-release-1.0:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) \
-	  HANDOFF_REVISION=1 HANDOFF_TOP_DB=$(TOP_BUILD)/final.odb HANDOFF_TOP_GDS=$(TOP_BUILD)/final.gds \
-	  HANDOFF_PACKAGE=rtl/trn_pkg.sv HANDOFF_BASE_DB= HANDOFF_TARGET=handoff-release-1.0 handoff
 
 # CHECKS
 # The read-back check compares the pin lists of the views with the netlists and reads each SDC

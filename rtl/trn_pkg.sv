@@ -59,7 +59,7 @@ package trn_pkg;
   localparam logic [15:0] REG_LANE_CFG         = 16'h1000;   // 0x1000 + 0x100 * lane + 4 * cfg address
   localparam logic [15:0] REG_TABLE            = 16'h4000;   // 0x4000 + 4 * entry
   localparam logic [15:0] REG_MAP              = 16'h8000;   // 0x8000 + 0x1000 * channel + 16 * word + 4 * part
-  localparam logic [31:0] ID_VALUE             = 32'h5452_4E01;
+  localparam logic [31:0] ID_VALUE             = 32'h5452_4E02;   // revision 2
 
   // TOP REGISTER RESET VALUES
   localparam logic [23:0] RESET_RETRAIN_INTERVAL = 24'h00_1000;

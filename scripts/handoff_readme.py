@@ -11,9 +11,9 @@ from string import Template
 # The ID register's value in each revision's RTL, the revision's name and what it changed.
 REVISIONS = {
     "1": ("32'h5452_4E01", "release 1.0", "ID reads {id}, as ID_VALUE in {package} gives it."),
-    "2": ("32'h5452_4E02", "ECO 1 on release 1.0",
-          "The ECO changes the register file alone: ID reads {id}, as ID_VALUE in {package} gives it, "
-          "and a LANE_CFG write to TRAINED is acknowledged and reaches no lane."),
+    "2": ("32'h5452_4E02", "release 2.0",
+          "ID reads {id}, as ID_VALUE in {package} gives it, and a LANE_CFG write to TRAINED is "
+          "acknowledged and reaches no lane."),
 }
 
 
@@ -36,16 +36,13 @@ def package_id(path):
     return match.group(1)
 
 
-def revision_text(revision, package, base_db):
+def revision_text(revision, package):
     value, name, change = REVISIONS[revision]
     found = package_id(package)
     if found != value:
         sys.exit(f"handoff_readme.py: {package} gives ID {found}, and revision {revision} reads {value}")
     text = f"These are the views of revision {revision}, {name}. "
     text += change.format(id=value, package=f"``{package}``")
-    if base_db:
-        text += (f" It was made on the routed top of release 1.0, ``{base_db}``, whose digest is listed below"
-                 " with those of the databases of these views, and the lane is release 1.0's.")
     return textwrap.fill(text, 99, break_on_hyphens=False, break_long_words=False)
 
 
@@ -58,7 +55,6 @@ def main():
     parser.add_argument("--top-gds", required=True)
     parser.add_argument("--revision", required=True, choices=sorted(REVISIONS))
     parser.add_argument("--package", required=True, help="RTL package that gives the ID of the top's sources")
-    parser.add_argument("--base-db", help="release database that an ECO was made on")
     parser.add_argument("--command", default="make handoff")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -73,13 +69,10 @@ def main():
         state = "No file that the views are made from differed from that commit."
 
     databases = [(f"``{path}``", digest(path)) for path in (arguments.lane_db, arguments.top_db, arguments.top_gds)]
-    if arguments.base_db:
-        databases.append((f"``{arguments.base_db}``, release 1.0, which the ECO was made on",
-                          digest(arguments.base_db)))
     insertion = [(corner, (folder / "trn_lane" / f"trn_lane_insertion_{corner}.txt").read_text().strip())
                  for corner in ("slow", "typical", "fast")]
 
-    revision = revision_text(arguments.revision, arguments.package, arguments.base_db)
+    revision = revision_text(arguments.revision, arguments.package)
     text = Template(Path(arguments.template).read_text()).substitute(
         command=arguments.command, revision=revision, commit=commit, source_state=state,
         databases=table_rows(databases), lane_insertion=table_rows(insertion))

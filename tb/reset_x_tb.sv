@@ -9,7 +9,7 @@ module reset_x_tb;
   localparam int SYNC_TO_RELEASE = 8;          // ck_phy cycles from the pulse to the rst_reg_n release
   localparam int CHECK_CYCLES = 400;           // ck_phy cycles checked after the rst_phy_n release
   localparam int READ_AT = 100;                // ck_phy cycle of the ID read after the release
-  localparam logic [31:0] ID_VALUE = 32'h5452_4E01;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4E02;
 
   // DUT PINS
 

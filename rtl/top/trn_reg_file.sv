@@ -69,6 +69,7 @@ module trn_reg_file
   logic        is_lane;
   logic        is_table;
   logic        is_map;
+  logic        is_trained;
   logic [31:0] low_rdata;
   logic [7:0]  spacing;
   logic [5:0]  window;
@@ -80,6 +81,12 @@ module trn_reg_file
   assign is_lane    = (access_addr[15:12] == 4'h1) && (access_addr[11:8] <= 4'd8);
   assign is_table   = access_addr[15:8] == 8'h40;
   assign is_map     = access_addr[15];
+
+  // Revision 2: the table is the only path to a lane's TRAINED codes. A LANE_CFG write to TRAINED
+  // (lane configuration address 0x10 to 0x17, any lane or L = 8) is acknowledged as any other
+  // write and reaches no lane. The lane configuration address is access_addr[7:2], whose two high
+  // bits are 0 for CFG_TRAINED, so access_addr[7:5] tells TRAINED from the other addresses.
+  assign is_trained = access_addr[7:5] == CFG_TRAINED[5:3];
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -120,7 +127,7 @@ module trn_reg_file
               state <= STATE_TABLE;
             end else if (is_map && !access_write) begin
               state <= STATE_MAP;
-            end else if (is_lane && access_write) begin
+            end else if (is_lane && access_write && !is_trained) begin
               state <= STATE_CFG;
             end else begin
               state <= STATE_DONE;

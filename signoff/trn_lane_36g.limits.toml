@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[[timing.clock]]
+name = "ck_phy"
+modes = ["func"]
+period_ns = 0.83333
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "ck_half"
+modes = ["func"]
+period_ns = 1.66667
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.clock]]
+name = "ck_quarter"
+modes = ["func"]
+period_ns = 3.33333
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
