@@ -5,7 +5,8 @@ Plantain-TRN design review
 The plan was reviewed against the requirements before design work started. Each finding below
 was shown with a concrete case, and its fix is part of the Plantain-TRN specification and the
 Plantain-TRN interface document. A later change to the architecture gets the same review and
-adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline.
+adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline, and SG-1 to
+SG-6 from the review of the 36 Gbps grade of release 2.0.
 
 The last column names the test, check or make target that covers each finding. Their results
 are recorded in the run records and the README, not in this table.
@@ -374,9 +375,10 @@ and the run that covers an item gives its commit in its run record.
 Change items
 ============
 
-These items are changes asked for after release 1.0. Each is made as an ECO on the released
+These items are changes asked for after release 1.0. Each was made as an ECO on the released
 databases, with its RTL and bench changes as patches in ``eco/``, and has its own sign-off
-configuration.
+configuration. Release 2.0 carries revision 2 in its RTL and bench, so the cases of EC-1 run in
+the bench itself from then on.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,85 @@ configuration.
        the first access after rst_reg_n). Each is followed by a TABLE write that reaches its lane
        and a check of every lane's codes and TABLE words, and every run reads ID. The same bench
        fails on the revision 1 RTL.
+
+
+36 Gbps grade
+=============
+
+Release 2.0 qualifies the same layout for 36 Gbps per pin, closed at the 36 Gbps clocks and
+signed off at both grades from the same databases (Plantain-TRN specification, sections Speed
+grades and Budgets at 36 Gbps). The review recomputed every period, uncertainty and budget of
+both grades and found them right: every setup check is tighter at 36 Gbps, hold is unchanged
+apart from the 53-ps receive minimum, the lane-pin multicycles are counted in cycles and the
+register-port and reset bounds in ck_phy periods, and the port-register limit of 41.7 ps at
+36 Gbps stands against the 25.5 ps of the eighth build's top sign-off. The faults it found lie in
+how two grades share one layout and one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A top configuration with no named lane report has its levels check take the newest
+       complete lane run on the same GDS, of either grade, and counts each lane's power from that
+       run. make signoff runs the two lane sign-offs beside the top's build, so a 36 Gbps lane
+       that fails, followed by a 32 Gbps lane that passes, lets trn_top_36g read the lane as
+       passing and count the lanes' 32 Gbps power in its 36 Gbps IR-drop figure.
+     - Serious
+     - Each top configuration names the lane run of its own grade as the lane's report.
+     - The levels item of the trn_top_36g sign-off, naming the trn_lane_36g report, and its power
+       figure against the 36 Gbps lane's.
+   * - SG-2
+     - The testbench takes its clock from +period_ns, which sign-off adds from the first clock
+       of the design file (0.94118 ns), while the power check runs the busiest clock within 1%
+       of the SDC's period (0.83333 ns at 36 Gbps). trn_lane_36g then fails its power check, its
+       IR check cannot run, and the 36 Gbps IR drop is never measured. Writing 0.83333 ns into
+       the design file breaks the 32 Gbps target check instead.
+     - Serious
+     - The 36 Gbps configurations name the power workload with +period_ns=0.83333 ahead of the
+       added one, and the design files keep 0.94118 ns.
+     - The power and IR checks of trn_lane_36g and trn_top_36g, with power about 13% above the
+       32 Gbps figure.
+   * - SG-3
+     - The lock check of release 2.0 holds the checkout to the 36 Gbps limits and the revision 2
+       bench, which the commits of release 1.0 (d8878cb) and release 1.1 (c7c2594) do not hold.
+       A rebuild of either beside the lock of release 2.0 ends in SIGNOFF FAIL on the lock.
+     - Serious
+     - A release 1.x is rebuilt from a checkout of its own commit without the lock of release
+       2.0, and is judged by the limits of its time, the two 32 Gbps limits files.
+     - The README's release history, naming each release's commit and how it is rebuilt.
+   * - SG-4
+     - The synthesis clock period (941 ps in both flow configurations), the flow's hold shares of
+       the receive and phy_sync inputs, and the project's own port entries (phy_sync, the phase
+       outputs, the test ports and the shift entries) were written for 32 Gbps. With the
+       receive minimum at 53 ps, phy_sync's 20-ps flow share would bring its flat hold at SS from
+       the eighth build's +7.2 ps to about +0.2 ps.
+     - Minor
+     - Every one of them comes from the grade table in the constraints, with the 36 Gbps values
+       derived in the specification (phy_sync 13 ps at SS, the receive inputs 18 ps at SS and
+       25 ps at FF in the lane).
+     - The sdc check of the 36 Gbps sign-off, and the flat timing check at both grades.
+   * - SG-5
+     - Two budget statements of the plan were wrong. Crossings between ck_half and ck_quarter
+       keep one ck_half period and lose 203 to 209 ps, not 108 ps. The lane's +147.5 ps at SS
+       less the 105-ps ck_phy loss (about +40 ps) is not its 36 Gbps slack, because its
+       ck_quarter, ck_half and phy_code paths lose 203 to 418 ps. The plan offered the search's
+       two spare cycles for retiming while no port behaviour may change.
+     - Minor
+     - The specification gives the loss of each path class. Both levels are read by path class
+       before anything is changed, and the search may take up to 272 cycles only where the
+       testbench's port checks still hold.
+     - The run record of the first 36 Gbps placement, with its path-class table at both levels.
+   * - SG-6
+     - Release 1.1's run from a clean checkout took 4 h 48 min on the slower kind of machine.
+       Release 2.0 has no ECO but runs four sign-offs and flat timing at two grades, which leaves
+       no room under 5 hours for a third ECO round.
+     - Minor
+     - The sign-offs of the two grades run side by side, and the whole run stays within about
+       5 hours on the slower machine.
+     - The release run's time in the README.

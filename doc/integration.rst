@@ -4,9 +4,11 @@ Plantain-TRN integration notes
 
 trn_top is a hard block that sits between the PHY on its bottom edge and the controller's command
 scheduler on its top edge. Its eight lane partitions stand in one row on the PHY edge, and the
-band above them holds the nine SRAMs and the shared logic. These notes are for the chip team that
-places and connects it. Ports, registers and budgets are given in the Plantain-TRN interface
-document, and the rules behind them in the Plantain-TRN specification.
+band above them holds the nine SRAMs and the shared logic. From release 2.0 one layout serves two
+speed grades, 32 Gbps per pin (ck_phy at 1.0625 GHz) and 36 Gbps (ck_phy at 1.2 GHz), with the same
+function, outline and pins. These notes are for the chip team that places and connects it. Ports,
+registers and budgets are given in the Plantain-TRN interface document, and the rules behind them in
+the Plantain-TRN specification.
 
 The top is not signed off yet. The README lists the sign-off checks that pass and those that
 stand open.
@@ -43,8 +45,8 @@ each view was made and from which databases.
      - ``trn_top/trn_top_CORNER.spef``
      - The routed top at each corner.
    * - Constraints
-     - ``trn_top/trn_top_func_CORNER.sdc``, ``trn_top_shift_CORNER.sdc``
-     - Each mode at each corner, with plain port delays.
+     - func and shift constraints of each grade, in ``trn_top/``
+     - Each mode of each grade (32 Gbps and 36 Gbps) at each corner, with plain port delays.
    * - Lane views
      - ``trn_lane/trn_lane.lef``, ``trn_lane_CORNER.lib``, ``trn_lane.v``
      - Flat timing of the whole block.
@@ -52,11 +54,11 @@ each view was made and from which databases.
 The kit has no GDS for the SRAMs (fakeram_256x128 and fakeram7_64x28), so chip-level tools use the
 LEF and Liberty views of the ASAP7 platform for them, which are not copied into the folder.
 
-The project's own constraints (``flow/sdc/trn_top_func.sdc`` and ``trn_top_shift.sdc``) count the
-port budgets from the mean clock arrival at the port registers through the ``at_mean_arrival``
-procedure of the sign-off tool. The hand-off SDC files need no such procedure. Their port delays
-are plain values for one layout at one corner, so they must be written again whenever the layout
-changes.
+The project's own constraints in ``flow/sdc/`` count the port budgets from the mean clock arrival at
+the port registers through the ``at_mean_arrival`` procedure of the sign-off tool, and take every
+figure that follows the clock from the grade table in the constraints. The hand-off SDC files need
+no such procedure. Their port delays are plain values for one layout at one corner, so they must be
+written again whenever the layout changes.
 
 
 Placing and connecting
@@ -114,32 +116,37 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 16 20 20
+   :widths: 13 23 13 13 22 16
 
    * - Clock
      - Port
-     - Period
-     - Setup and hold uncertainty in the constraints
+     - Period, 32 Gbps
+     - Period, 36 Gbps
+     - Setup uncertainty (32 / 36 Gbps), hold uncertainty
      - Source
    * - ck_phy
      - Bottom edge, between lanes 3 and 4
      - 941.18 ps
-     - 28.24 ps, 10 ps
+     - 833.33 ps
+     - 28.24 / 25.00 ps, 10 ps
      - PHY, line rate / 20
    * - ck_reg
      - Top edge, in the middle group
      - 10 ns
-     - 300 ps, 10 ps
+     - 10 ns
+     - 300 / 300 ps, 10 ps
      - Asynchronous to ck_phy
    * - ck_half
      - Divided in each level
      - 1,882.35 ps
-     - 56.48 ps, 10 ps
+     - 1,666.67 ps
+     - 56.48 / 50.00 ps, 10 ps
      - ck_phy
    * - ck_quarter
      - Divided in each level
      - 3,764.71 ps
-     - 112.95 ps, 10 ps
+     - 3,333.33 ps
+     - 112.95 / 100.00 ps, 10 ps
      - ck_phy
 
 - Each of the nine levels divides ck_phy itself. The dividers have no reset and take their phase
@@ -151,14 +158,67 @@ Clocks
 - A phy_sync pulse out of phase stretches the divided clocks and never shortens them. Under a
   training burst it can disturb that read, so the PHY should re-phase only while no training
   window is open.
-- In shift mode (test_mode and scan_en high) ck_phy runs at 10 ns, the divider gates stay open,
-  and ck_phy also clocks the register port's flops. ck_reg then reaches no register.
+- In shift mode (test_mode and scan_en high) ck_phy runs at 10 ns at both grades, the divider
+  gates stay open, and ck_phy also clocks the register port's flops. ck_reg then reaches no
+  register.
 - The port budgets below count from the mean clock arrival at the port registers, not from the
   clock port. The insertion from ck_phy to the flops is allowed 600 ps, and 715 ps for ck_half and
   ck_quarter. On the sixth build (make signoff at 1cc5aa0) it is at most 444.0, 442.1 and
   468.2 ps at SS in flat timing (run record Closure on the corrected outline, section Sixth
-  build). The
-  timing models carry it in their arcs.
+  build). The insertion does not depend on the grade. On the release 2.0 layout it is not
+  measured yet. The timing models carry it in their arcs.
+
+
+Speed grades
+============
+
+Release 2.0 is one layout, built and closed against the 36 Gbps constraints, and signed off at
+both grades from the same databases: trn_lane and trn_top against the 32 Gbps limits, and
+trn_lane_36g and trn_top_36g against the 36 Gbps limits. Every setup budget is tighter at
+36 Gbps and hold is the same at both grades apart from the receive minimum (specification,
+section Budgets at 36 Gbps). The chip uses the hand-off constraints of the grade that it runs.
+
+The table holds the figures that differ between the grades. Release 1.1 is the same outline at
+32 Gbps only. Its top figures come from ECO 1's sign-off in make signoff at c7c2594 (run record
+ECO 1), and its lane figures from the lane's sign-off at d8878cb, since release 1.1 kept release
+1.0's lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Release 1.1, 32 Gbps
+     - Release 2.0, 32 Gbps
+     - Release 2.0, 36 Gbps
+   * - Top sign-off
+     - SIGNOFF OPEN on the two 'tool:' rows
+     - not run yet
+     - not run yet
+   * - Top setup WNS, func SS
+     - +27.7 ps
+     - not measured yet
+     - not measured yet
+   * - Top worst hold, func FF
+     - +5.2 ps
+     - not measured yet
+     - not measured yet
+   * - Lane setup WNS, func SS
+     - +147.5 ps
+     - not measured yet
+     - not measured yet
+   * - Power of the block in the workload
+     - 67.9 mW
+     - not measured yet
+     - not measured yet
+   * - Top IR drop, VDD / VSS
+     - 1.21% / 1.09%
+     - not measured yet
+     - not measured yet
+   * - Lane IR drop, VDD / VSS
+     - 0.33% / 0.40%
+     - not measured yet
+     - not measured yet
 
 
 Start-up and resets
@@ -192,64 +252,66 @@ Port budgets
 
 Budgets are the delays outside the block at each port, counted from the mean clock arrival at the
 port registers. They come from the specification's Port budgets section and the sign-off
-configuration of the top.
+configurations of the top. The PHY and the controller run from the faster clocks at 36 Gbps, so
+their budgets keep their fraction of the period. Each cell gives the 32 Gbps figure first and
+the 36 Gbps figure second.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 8 12 14 14 20
+   :widths: 28 8 12 16 14 22
 
    * - Ports
      - Dir
      - Clock
-     - Outside, max
-     - Outside, min
-     - Left for the block
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Left for the block (ps)
    * - phy_rx_data, phy_sync
      - in
      - ck_phy
-     - 380 ps
-     - 60 ps
-     - 533 ps
+     - 380 / 337
+     - 60 / 53
+     - 533 / 471
    * - phy_cmd, phase_quarter, phase_half
      - out
      - ck_phy
-     - 425 ps
+     - 425 / 377
      - 0
-     - 488 ps
+     - 488 / 431
    * - phy_code
      - out
      - ck_quarter
-     - 1,500 ps
+     - 1,500 / 1,329
      - 0
-     - 2,152 ps
+     - 2,152 / 1,904
    * - ctl_slot_ready, ctl_refresh
      - in
      - ck_half
-     - 940 ps
+     - 940 / 833
      - 0
-     - 886 ps
+     - 886 / 784
    * - ctl_slot_valid
      - out
      - ck_half
-     - 940 ps
+     - 940 / 833
      - 0
-     - 886 ps
+     - 886 / 784
    * - reg_req, reg_write, reg_addr, reg_wdata
      - in
      - ck_reg
-     - 5,500 ps
+     - 5,500 / 5,500
      - 0
-     - 4,200 ps
+     - 4,200 / 4,200
    * - reg_ack, reg_rdata
      - out
      - ck_reg
-     - 5,500 ps
+     - 5,500 / 5,500
      - 0
-     - 4,200 ps
+     - 4,200 / 4,200
    * - test_mode, scan_en, scan_in, scan_out
      - in, out
      - ck_phy
-     - 471 ps
+     - 471 / 417
      - 0
      - 
    * - rst_phy_n, rst_reg_n
@@ -257,18 +319,18 @@ configuration of the top.
      - async
      - 
      - 
-     - One ck_phy period from the port to the synchronizers
+     - One ck_phy period from the port to the synchronizers (941 / 833)
 
-- The 60-ps minimum on phy_rx_data means that the PHY's receive data must not change until 60 ps
-  after the capturing edge at the block's port registers. The lanes are repaired against a
-  smaller share of it (specification, section Port budgets), so that flat timing of the whole
-  block can meet the 60 ps.
-- In shift the PHY, controller and register ports keep these delays against ck_phy at 10 ns.
-  The sign-off configuration gives the test and scan ports 471 ps, half of ck_phy, and the shift
+- The 60-ps minimum on phy_rx_data (53 ps at 36 Gbps) means that the PHY's receive data must not
+  change until that long after the capturing edge at the block's port registers. The lanes are
+  repaired against a smaller share of it (specification, section Port budgets), so that flat
+  timing of the whole block can meet it.
+- In shift the PHY, controller and register ports keep the delays of their grade against ck_phy
+  at 10 ns. The sign-off configurations give the test and scan ports half of ck_phy, and the shift
   constraints give the scan ports 5 ns, half of the 10-ns scan clock. In func, scan bit 35
   belongs to the register port's chain and is timed on ck_reg.
 - The controller's ready and refresh pins also feed the next state of ctl_slot_valid, and that
-  path has the same 886 ps.
+  path has the same 886 ps (784 ps at 36 Gbps).
 - The register port's request and acknowledge cross between ck_reg and ck_quarter through two-flop
   synchronizers inside the block, so the port needs no fixed phase between ck_reg and ck_phy.
 
@@ -276,7 +338,8 @@ configuration of the top.
 What the PHY must do
 ====================
 
-- Drive ck_phy at 1.0625 GHz and pulse phy_sync as described under Start-up and resets.
+- Drive ck_phy at 1.0625 GHz for 32 Gbps or 1.2 GHz for 36 Gbps, and pulse phy_sync as described
+  under Start-up and resets.
 - Present the channel's 320 slicer bits every ck_phy cycle in the bit order of the interface
   document, symbol 0 first in time.
 - Watch the eight command pins of each channel, idle at 8'h00. A training read is beat0 = 8'hC5
@@ -329,7 +392,8 @@ The register port is a four-phase handshake:
 
 The master holds reg_write, reg_addr and reg_wdata from the rise of reg_req to the rise of
 reg_ack, and starts a new request only after reg_ack has fallen. There is no time-out. A read of
-an error map can wait for a running search, up to 272 ck_quarter cycles (1.02 µs).
+an error map can wait for a running search, up to 272 ck_quarter cycles (1.02 µs at 32 Gbps,
+0.91 µs at 36 Gbps).
 
 
 Software sequence
@@ -352,9 +416,10 @@ The block has one supply, VDD and VSS. The lanes take it on their M6 pins from t
 and M9 straps, and the chip connects to the M9 straps.
 
 - The static IR-drop limit is 3% of the supply per rail inside the block, shared as 1.5% for a
-  lane and 1.5% for the top, because the drops of the two levels add. On the corrected outline
-  the top has 1.21% and the lane 0.33% (VDD) and 0.40% (VSS) in sign-off (run record Closure on
-  the corrected outline).
+  lane and 1.5% for the top, because the drops of the two levels add. The limit is the same at
+  both grades, and the measured drops are listed under Speed grades. At 36 Gbps the block's power
+  is expected to rise by about 13% with the clock, which would take the top from 1.21% to about
+  1.37%. That is an estimate until the 36 Gbps IR check has run.
 - The budget starts at the block's M9 straps, and the chip's own drop up to them is not part of
   it.
 - Timing uses each corner's libraries at their own supply (0.63 V at SS) with 5% early and late
@@ -388,7 +453,10 @@ the SRAMs.
    * - Power of the 64x28 table
      - 0.3 mW
      - Taken for the IR-drop analysis
-   * - Power of the block in the workload at TT
+   * - Power of the block in the workload at TT, 32 Gbps
      - 67.2 mW
      - Sign-off's power check in the previous layout, with each lane at the 5.42 mW of its own
        run (run record Top sign-off and ECO)
+   * - Power of the block in the workload at TT, 36 Gbps
+     - not measured yet
+     - Expected about 13% above the 32 Gbps figure

@@ -7,7 +7,9 @@ trn_top is the block as chip integration sees it. It contains eight trn_lane par
 _n, and all synchronous signals are sampled on rising clock edges. Each port on a divided clock
 has that clock's phase at the same edge of the block (phase_quarter at the bottom, phase_half at
 the top). Budgets are the delays outside the block, counted from the mean clock arrival at the
-port registers.
+port registers. The tables give the budgets of the 32 Gbps grade. At 36 Gbps the PHY and
+controller budgets and the lane's half-period budgets scale with the clock, while the register
+port and shift budgets stay (Plantain-TRN specification, section Port budgets).
 
 
 trn_top ports
@@ -33,7 +35,7 @@ PHY edge (bottom)
      - 
      - 
      - 
-     - PHY clock, 941.18 ps. Between lanes 3 and 4.
+     - PHY clock, 941.18 ps at 32 Gbps and 833.33 ps at 36 Gbps. Between lanes 3 and 4.
    * - phy_sync
      - in
      - 1
@@ -705,6 +707,8 @@ Register notes
   copy of a TABLE write reach the lanes as before.
 - In revision 1 (ID 32'h5452_4E01) a LANE_CFG write to TRAINED reached the lane but not the
   table, and software had to write trained codes through TABLE to keep the two equal.
+- Release 1.0 is revision 1. Release 1.1 made revision 2 as ECO 1 on the release 1.0 layout, and
+  from release 2.0 revision 2 is part of the RTL and the testbench.
 
 Lane configuration
 ------------------
@@ -805,7 +809,7 @@ order is marked free, both outcomes are correct and the testbench accepts either
    * - Register read of any map while the search engine runs
      - Served after the search, whichever channel it works on, because the search and the
        register port share the map word multiplexer. The wait is at most 272 ck_quarter cycles
-       (1.02 us) for a 2-D search.
+       (1.02 us at 32 Gbps) for a 2-D search.
    * - Lane write to map c during the search of channel c
      - Cannot occur, because channel c stays busy until its search ends and a sweep cannot start
        on a busy channel.

@@ -6,7 +6,9 @@ Plantain-TRN is the read-clock and data-eye training engine of one 64-bit slice 
 memory controller. The slice has two x32 GDDR7 devices, which make eight channels of eight DQ
 at 21.25 GBaud PAM3 (32 Gbps per pin). The block sits between the PHY on its bottom edge and
 the controller's command scheduler on its top edge. It is built in ASAP7 for 1.0625 GHz at the
-SS corner (0.63 V, 100 C), and the 384-bit GPU bus uses six instances.
+SS corner (0.63 V, 100 C), and the 384-bit GPU bus uses six instances. From release 2.0 the same
+layout is also qualified for 36 Gbps per pin (24 GBaud, ck_phy at 1.2 GHz), with the same
+function, outline and pins (section Clocking).
 
 For each channel the block asks the controller for training read slots, checks the returned
 slicer bits against a per-pin pattern and counts errors for the upper and lower eye of each DQ
@@ -111,35 +113,49 @@ The top contains these units.
 Clocking
 ========
 
+The block has two speed grades on one layout: 32 Gbps per pin, for which it was designed, and
+36 Gbps from release 2.0. ck_phy is the line rate divided by 20 at both, and the setup
+uncertainty is 3% of each period.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 16 16 14
+   :widths: 14 30 14 14 16 12
 
    * - Clock
      - Source
-     - Period
-     - Setup uncertainty
+     - Period, 32 Gbps
+     - Period, 36 Gbps
+     - Setup uncertainty, 32 / 36 Gbps
      - Hold uncertainty
    * - ck_phy
      - Port ck_phy from the PHY (line rate / 20)
      - 941.18 ps
-     - 28.24 ps
+     - 833.33 ps
+     - 28.24 / 25.00 ps
      - 10 ps
    * - ck_half
      - Divide by 2 in each level
      - 1,882.35 ps
-     - 56.48 ps
+     - 1,666.67 ps
+     - 56.48 / 50.00 ps
      - 10 ps
    * - ck_quarter
      - Divide by 4 in each level
      - 3,764.71 ps
-     - 112.95 ps
+     - 3,333.33 ps
+     - 112.95 / 100.00 ps
      - 10 ps
    * - ck_reg
      - Port ck_reg, asynchronous to the others
      - 10 ns
-     - 300 ps
+     - 10 ns
+     - 300 / 300 ps
      - 10 ps
+
+Shift runs ck_phy at 10 ns at both grades. Everything that this document counts in cycles is the
+same at both grades. Elsewhere in this document, a time in ns or µs that follows from ck_phy or
+its divided clocks is given at 32 Gbps, and at 36 Gbps it is 0.8854 of that value (a slot, one
+ck_half cycle, is 1.667 ns).
 
 Dividers
 --------
@@ -235,6 +251,35 @@ pin on its top edge, and one tap at the top's divider. The trunk is routed with 
 rule. The roots of the top's divided clocks are delayed so that the
 top's flops arrive with the lanes' flops. The delay and skew budgets are given under Timing
 budgets.
+
+Speed grades
+------------
+
+Release 2.0 is one layout for both grades. Every setup path is tighter at 36 Gbps than at
+32 Gbps (section Budgets at 36 Gbps), so the flow builds and closes the layout against the 36 Gbps
+constraints. Sign-off then judges both grades on the same databases: trn_lane and trn_top against
+the 32 Gbps limits as the requirements give them, and trn_lane_36g and trn_top_36g against the
+36 Gbps limits. Flat timing runs at both grades. Clock skew, insertion delay and the arrivals at
+crossing flops do not depend on the grade and are measured once at each corner.
+
+Every number in the flow that follows the clock is taken from the grade table in the
+constraints, so no script holds a figure of one grade. Besides the clocks and port budgets, the
+table gives for each grade:
+
+- the synthesis clock period (941 ps or 833 ps),
+- the flow's hold shares of the receive inputs and phy_sync (section Port budgets),
+- the project's own port entries that the requirements leave open (phy_sync, the phase outputs,
+  the test ports and the shift entries), which are fractions of ck_phy and ck_half.
+
+Each top sign-off configuration names the lane run of its own grade as the lane's report, and
+counts the lanes' power from that run, so a top is never judged with the other grade's lane. The
+36 Gbps configurations run the workload for power with the testbench clock at 0.83333 ns, because
+the power check runs the busiest clock at the period of the SDC. The design files keep
+0.94118 ns, which the 32 Gbps target check reads.
+
+Nothing that the testbench checks at the ports changes with the grade. Beat0 reaches phy_cmd
+exactly 3 ck_half cycles after a handshake, and a map search takes at most 272 ck_quarter cycles,
+at the pins and in SEARCH_CYCLES.
 
 
 Resets
@@ -1056,6 +1101,11 @@ Power grid
   because the drops of the two levels add. The macros are taken at 1.5 mW for each 256x128 and
   0.3 mW for the 64x28, 12.3 mW in all.
 
+At 36 Gbps the logic switches 13% more often in the same workload (1.2 GHz against 1.0625 GHz),
+so we expect the block's power to be about 13% above its 32 Gbps figure. The top's static IR drop
+then rises from 1.21% (top sign-off in make signoff at d8878cb) to about 1.37%, inside its 1.5%
+share. Both are estimates until the power and IR checks of trn_lane_36g and trn_top_36g have run.
+
 
 Timing budgets
 ==============
@@ -1067,49 +1117,148 @@ Port budgets count from the mean clock arrival at the port registers, and the in
 of the tree is not part of them. PHY inputs go to the first flop, and outputs come straight
 from flops.
 
+Each cell gives the 32 Gbps figure first and the 36 Gbps figure second. What is left for the
+block is the period less the external delay and the setup uncertainty (941 - 380 - 28 = 533 ps
+for the receive inputs at 32 Gbps).
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 28 14 16 16 12 14
 
    * - Path
-     - Period
-     - External
-     - Uncertainty
-     - Left for the block
+     - Clock
+     - Period (ps)
+     - External (ps)
+     - Uncertainty (ps)
+     - Left for the block (ps)
    * - phy_rx_data and phy_sync to first flop
-     - 941 ps
-     - 380 ps
-     - 28 ps
-     - 941 - 380 - 28 = 533 ps
+     - ck_phy
+     - 941 / 833
+     - 380 / 337 max, 60 / 53 min
+     - 28 / 25
+     - 533 / 471
    * - Flop to phy_cmd, phase_quarter, phase_half
-     - 941 ps
-     - 425 ps
-     - 28 ps
-     - 488 ps
+     - ck_phy
+     - 941 / 833
+     - 425 / 377
+     - 28 / 25
+     - 488 / 431
    * - Flop to phy_code
-     - 3,765 ps
-     - 1,500 ps
-     - 113 ps
-     - 2,152 ps
+     - ck_quarter
+     - 3,765 / 3,333
+     - 1,500 / 1,329
+     - 113 / 100
+     - 2,152 / 1,904
    * - ctl ports
-     - 1,882 ps
-     - 940 ps
-     - 56 ps
-     - 886 ps
+     - ck_half
+     - 1,882 / 1,667
+     - 940 / 833
+     - 56 / 50
+     - 886 / 784
    * - Register port
-     - 10,000 ps
-     - 5,500 ps
-     - 300 ps
-     - 4,200 ps
+     - ck_reg
+     - 10,000 / 10,000
+     - 5,500 / 5,500
+     - 300 / 300
+     - 4,200 / 4,200
 
 The minimum input delay of phy_rx_data is 60 ps, which leaves 50 ps of hold margin over the
-10-ps uncertainty at the capture flop. The ready and refresh pins also feed the next state of
-ctl_slot_valid, and that path has the same 886 ps. The scan ports are timed in shift mode with 5
-ns (half the period) outside the block.
+10-ps uncertainty at the capture flop (43 ps at 36 Gbps). The ready and refresh pins also feed
+the next state of ctl_slot_valid, and that path has the same 886 ps (784 ps). The scan ports are
+timed in shift mode with 5 ns (half the period) outside the block at both grades.
 
 The lane's PHY ports carry the top's budgets, since the top's PHY ports sit on them. The lane's
 top-edge ports are registered on both sides, and the lane's constraints give half of the port's
-clock period to the outside (471 ps on ck_phy, 941 ps on ck_half, 1,882 ps on ck_quarter).
+clock period to the outside (471 ps on ck_phy, 941 ps on ck_half, 1,882 ps on ck_quarter, and
+417, 833 and 1,667 ps at 36 Gbps).
+
+Budgets at 36 Gbps
+------------------
+
+At 36 Gbps the PHY and the controller run from the same faster clocks as the block. Each PHY and
+controller budget therefore keeps its fraction of its clock's period, and is scaled by
+833.33 / 941.18 = 0.8854. The product is rounded to the tighter side, which is up for a maximum
+delay and down for a minimum delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget
+     - 32 Gbps
+     - x 0.8854
+     - 36 Gbps
+   * - phy_rx_data and phy_sync, max
+     - 380 ps
+     - 336.5 ps
+     - 337 ps
+   * - phy_rx_data and phy_sync, min
+     - 60 ps
+     - 53.1 ps
+     - 53 ps
+   * - phy_cmd and the phase outputs
+     - 425 ps
+     - 376.3 ps
+     - 377 ps
+   * - phy_code
+     - 1,500 ps
+     - 1,328.1 ps
+     - 1,329 ps
+   * - ctl ports, in and out
+     - 940 ps
+     - 832.3 ps
+     - 833 ps
+
+The register port runs on ck_reg, which keeps its 10 ns, so its 5.5 ns stays. Shift keeps
+ck_phy at 10 ns and the scan ports' 5 ns, and the PHY, controller and register ports keep the
+functional delays of their grade in shift. The project's entries that are fractions of a clock
+follow it, so the test ports get half of ck_phy (471 ps, 417 ps at 36 Gbps). The lane-pin
+multicycles at the top are written in cycles, and the bounds on the register port's crossings and
+on the resets in ck_phy periods (941 ps, 833 ps at 36 Gbps), so all of them tighten with the
+clock without a change.
+
+Register to register, every setup budget falls by the period and uncertainty it loses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path class
+     - 32 Gbps
+     - 36 Gbps
+     - Loss
+   * - ck_phy to ck_phy (period less uncertainty)
+     - 913 ps
+     - 808 ps
+     - 105 ps
+   * - ck_half to ck_half
+     - 1,826 ps
+     - 1,617 ps
+     - 209 ps
+   * - ck_quarter to ck_quarter
+     - 3,652 ps
+     - 3,233 ps
+     - 418 ps
+   * - ck_phy and a divided clock (one ck_phy period)
+     - 941 ps
+     - 833 ps
+     - 108 ps
+   * - ck_half and ck_quarter, both ways (one ck_half period less the capture uncertainty)
+     - 1,769 to 1,826 ps
+     - 1,567 to 1,617 ps
+     - 203 to 209 ps
+
+The crossings between ck_phy and a divided clock lose the 108 ps of the period, less the 3 to
+13 ps of uncertainty that the capture clock gives back (section Crossings). A crossing between
+ck_half and ck_quarter is the second stage of the count gearbox, or runs between the register
+file and the slot schedulers in the top, and loses 203 ps into ck_quarter and 209 ps into
+ck_half. Since every setup path is tighter at 36 Gbps, the flow closes against the 36 Gbps
+constraints, and the 32 Gbps sign-off on the same layout checks the requirements' limits as they
+stand.
+
+Hold is the same at both grades. The hold uncertainty stays at 10 ps, every hold check compares
+edges whose relation does not depend on the period, and the minimum external delays are 0 except
+on the receive inputs, whose minimum falls from 60 ps to 53 ps.
 
 Receive-input hold in the lane
 ------------------------------
@@ -1118,7 +1267,7 @@ The block times the minimum input delay of phy_rx_data (60 ps) from the mean clo
 the port registers of all nine levels. The lane alone times it from its own port-register mean
 and sees neither the spread of the lanes around the block's mean nor the trunk above its clock
 pin. The lane's flow constraints therefore repair the receive inputs against the lane's share of
-the block's 60 ps, which is 60 ps less three terms:
+the block's minimum (60 ps, 53 ps at 36 Gbps), which is that minimum less three terms:
 
 a. The largest offset of a lane's port-register mean from the block's mean. It was at most
    4.6 ps in the previous layout (run record Top sign-off and ECO), and 8 ps is allowed.
@@ -1129,32 +1278,46 @@ c. 5 ps for the difference between flat and block-alone hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Term
-     - SS (ps)
-     - FF (ps)
+     - 32 Gbps, SS (ps)
+     - 32 Gbps, FF (ps)
+     - 36 Gbps, SS (ps)
+     - 36 Gbps, FF (ps)
    * - Block's minimum input delay
      - 60
      - 60
+     - 53
+     - 53
    * - a. Lane mean against the block's mean
+     - -8
+     - -8
      - -8
      - -8
    * - b. OCV on the unshared trunk
      - -22
      - -15
+     - -22
+     - -15
    * - c. Flat against block-alone hold
+     - -5
+     - -5
      - -5
      - -5
    * - Lane's share, used by the lane's flow constraints
      - 25
      - 32
+     - 18
+     - 25
 
-The lane's flow uses 25 ps in its slow sessions and 32 ps in its fast ones. The locked lane
-limits and the sign-off budgets stay at 60 ps. On the final extraction of the eighth build
-(make signoff at d8878cb) the trunk reaches the lane pins at most 210.4 ps late at SS and
-143.9 ps at FF, by the clock insertion report of the flat timing check, so term b is 21.0 ps and
-14.4 ps, inside the 22 ps and 15 ps allowed.
+The three terms come from the layout and not from the clock, so the 36 Gbps shares are the
+53-ps minimum less the same 35 ps at SS and 28 ps at FF. The lane's flow uses 25 ps in its slow
+sessions and 32 ps in its fast ones at 32 Gbps, and 18 ps and 25 ps at 36 Gbps. The locked lane
+limits and the sign-off budgets stay at the block's minimum of each grade. On the final
+extraction of the eighth build (make signoff at d8878cb) the trunk reaches the lane pins at most
+210.4 ps late at SS and 143.9 ps at FF, by the clock insertion report of the flat timing check,
+so term b is 21.0 ps and 14.4 ps, inside the 22 ps and 15 ps allowed.
 
 The register port in shift and phy_sync need the same correction at the top, since both run
 into top registers that the top alone times from its own ck_phy registers, while the block's
@@ -1187,6 +1350,14 @@ corrected outline):
    * - phy_sync: the block's 60 ps less both, rounded down
      - 20
      - 60
+   * - phy_sync at 36 Gbps: the block's 53 ps less the same 40 ps at SS
+     - 13
+     - 53
+
+At SS the 32 Gbps share takes 40 ps off the block's minimum, and at 36 Gbps the flow takes the
+same 40 ps off 53 ps. Left at 20 ps, the flow would repair phy_sync 7 ps short of the 36 Gbps
+minimum, and the eighth build's flat hold of +7.2 ps on phy_sync would come to about +0.2 ps. At
+FF the flow keeps the block's full minimum at both grades.
 
 In shift the register port's flops take ck_phy through the register clock mux, so the top's own
 ck_phy registers stand later still against the block's reference. The fourth build's flat shift
@@ -1214,75 +1385,84 @@ scan_in[35] enters chain 35 at a register port flop, so it takes the register in
 shift; with the flow at 0 ps the fourth build's flat shift timing missed it by 4.5 ps at SS. At FF
 the top's registers come before the block's mean, so the top alone is the stricter view and the
 sign-off budgets stand. The flow uses these budgets in its own sessions only; the locked
-limits and the sign-off budgets stay at 60 ps and 0 ps.
+limits and the sign-off budgets stay at 60 ps (53 ps at 36 Gbps) and 0 ps. Shift runs at 10 ns
+and the register inputs' minimum is 0 at both grades, so the shift shares (-100 ps at SS, 0 at FF)
+are the same at 36 Gbps.
 
 Crossings
 ---------
 
 The 2:1 and 4:1 crossings are timed as single-cycle paths between synchronous clocks. The
-divider delay eats setup at SS and hold at FF on each of them.
+divider delay eats setup at SS and hold at FF on each of them. The table gives the 32 Gbps figure
+first and the 36 Gbps figure second. The skew is the plan's and does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 12 12 10 12
+   :widths: 30 18 14 12 8 18
 
    * - Crossing
      - Launch to capture
-     - Allowed
-     - Uncertainty
-     - Skew
-     - Left
+     - Allowed (ps)
+     - Uncertainty (ps)
+     - Skew (ps)
+     - Left (ps)
    * - Count gearbox, first stage
      - ck_phy to ck_half
-     - 941 ps
-     - 56 ps
-     - 80 ps
-     - 805 ps
+     - 941 / 833
+     - 56 / 50
+     - 80
+     - 805 / 703
    * - Count gearbox, second stage
      - ck_half to ck_quarter
-     - 1,882 ps
-     - 113 ps
-     - 80 ps
-     - 1,689 ps
+     - 1,882 / 1,667
+     - 113 / 100
+     - 80
+     - 1,689 / 1,487
    * - Command serializer
      - ck_half to ck_phy
-     - 941 ps
-     - 28 ps
-     - 80 ps
-     - 833 ps
+     - 941 / 833
+     - 28 / 25
+     - 80
+     - 833 / 728
    * - div_sync, rst_n, rst_cold_n, top to lane
      - ck_phy to ck_phy
-     - 941 ps
-     - 28 ps
-     - 100 ps
-     - 813 ps
+     - 941 / 833
+     - 28 / 25
+     - 100
+     - 813 / 708
    * - slot_req, slot_grant
      - ck_half to ck_half
-     - 1,882 ps
-     - 56 ps
-     - 100 ps
-     - 1,726 ps
+     - 1,882 / 1,667
+     - 56 / 50
+     - 100
+     - 1,726 / 1,517
    * - Map bus, configuration bus, sweep_start, sweep_done
      - ck_quarter to ck_quarter
-     - 3,765 ps
-     - 113 ps
-     - 100 ps
-     - 3,552 ps
+     - 3,765 / 3,333
+     - 113 / 100
+     - 100
+     - 3,552 / 3,133
    * - Slot scheduler to search and registers in the top
      - ck_half to ck_quarter
-     - 1,882 ps
-     - 113 ps
-     - 100 ps
-     - 1,669 ps
+     - 1,882 / 1,667
+     - 113 / 100
+     - 100
+     - 1,669 / 1,467
+   * - Registers to slot schedulers in the top (SLOT_SPACING, WINDOW)
+     - ck_quarter to ck_half
+     - 1,882 / 1,667
+     - 56 / 50
+     - 100
+     - 1,726 / 1,517
 
 For hold at FF each crossing path must be longer than its skew plus 10 ps, that is 90 ps within
 a lane and 110 ps across the hierarchy. The capture side meets hold on the lane-to-top ports.
 
 The register port's req and ack cross through two-flop synchronizers. These paths and the data
 bus qualified by the synchronized req get ``set_max_delay -ignore_clock_latency`` of one ck_phy
-period (941 ps). The data is stable from the rise of req to the rise of ack, and the core
-samples it only after req has passed the two synchronizer flops, at least 7.5 ns later. A spread
-of 941 ps between the bits is therefore safe.
+period (941 ps, 833 ps at 36 Gbps). The data is stable from the rise of req to the rise of ack,
+and the core samples it only after req has passed the two synchronizer flops, at least 7.5 ns
+later. A spread of one ck_phy period between the bits is therefore safe.
 
 Lane timing views
 -----------------
@@ -1292,7 +1472,8 @@ are generated inside the lane. The lane's views are therefore written with the d
 traced as ck_phy through their gates, and each lane pin then has arcs against ck_phy. The top's
 constraints give each lane pin that carries ck_half or ck_quarter data a phase multicycle of 2
 or 4 ck_phy periods for setup and 1 or 3 for hold. The reason is that such a pin changes only
-just after an edge of its divided clock. Assertions in trn_top (half_pins_in_phase,
+just after an edge of its divided clock. The multicycles are counted in ck_phy periods, so they
+hold at both grades without a change. Assertions in trn_top (half_pins_in_phase,
 quarter_inputs_in_phase, quarter_outputs_in_phase) check this for every such pin of every lane
 in each testbench run, against the top's phase_half and phase_quarter.
 Flat timing with all nine dividers' generated clocks is the exact check of these paths.
@@ -1334,8 +1515,8 @@ Insertion delay and skew
      - 
    * - Port registers against their domain's mean, at SS and FF
      - 25 ps
-     - 47 ps (5% of 941 ps)
-     - 22 ps
+     - 47 ps (5% of 941 ps), 41.7 ps at 36 Gbps (5% of 833 ps)
+     - 22 ps, 16.7 ps at 36 Gbps
 
 The divided clocks pass through the gate and ck_phy through the matched buffer. The three
 clocks of a level then share one insertion delay. Our crossing-arrival report lists the
@@ -1462,7 +1643,7 @@ Scripts and flow checks
 
 - Scan shift simulation through all chains.
 - Four-state reset simulation (Icarus), with no control output unknown after reset.
-- Flat timing script, with all nine dividers' generated clocks.
+- Flat timing script, with all nine dividers' generated clocks, at both grades.
 - Crossing-arrival report of each crossing flop and port register.
 - Floorplan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing
   layers), and at the top also lane pins clear of the map halos.

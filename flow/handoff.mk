@@ -11,8 +11,9 @@ HANDOFF_TOP_DB ?= $(TOP_BUILD)/final.odb
 HANDOFF_TOP_GDS ?= $(TOP_BUILD)/final.gds
 HANDOFF_SOURCES = flow/handoff.mk flow/handoff $(wildcard flow/scripts/handoff_*.tcl scripts/handoff_*.py) \
                   flow/scripts/lane_views.tcl flow/scripts/clock_procs.tcl flow/sdc/trn_lane_view.sdc \
-                  flow/sdc/trn_top.sdc flow/sdc/trn_top_func.sdc flow/sdc/trn_top_shift.sdc \
-                  signoff/trn_top.toml signoff/trn_top.limits.toml
+                  flow/sdc/grades.tcl flow/sdc/trn_top.sdc flow/sdc/trn_top_func.sdc flow/sdc/trn_top_shift.sdc \
+                  flow/sdc/trn_top_36g_func.sdc flow/sdc/trn_top_36g_shift.sdc signoff/trn_top.common.toml \
+                  signoff/trn_top.toml signoff/trn_top.limits.toml signoff/trn_top_36g.toml signoff/trn_top_36g.limits.toml
 
 # REVISION
 # The README states the ID that the RTL package gives, which must match the revision named here.
@@ -24,6 +25,11 @@ HANDOFF_LANE = $(HANDOFF_DIR)/trn_lane
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+HANDOFF_GRADES = 32g 36g
+
+# The 32 Gbps constraints keep the names of release 1.x, and those of the other grades carry the
+# grade: trn_top_func_slow.sdc, trn_top_36g_func_slow.sdc.
+handoff_name = trn_top$(if $(filter-out 32g,$(1)),_$(1))
 
 # Every session runs on one thread, and make runs HANDOFF_JOBS of them at a time. Each keeps its
 # log and its time in the work folder, and a failed one shows the end of its log.
@@ -50,14 +56,15 @@ $(HANDOFF_WORK)/trn_top.extracted:
 # VIEWS BY CORNER
 # The lane's views come from the flow's own script, one corner a session, which writes the LEF in
 # the slow session. The top's timing model reads the constraints that the generator derives from
-# the func records of its corner.
+# the func records of its corner. A timing model holds no clock period, so the first grade's
+# records serve every grade.
 define handoff_corner
 $(HANDOFF_LANE)/trn_lane_$(1).lib: $(HANDOFF_WORK)/trn_lane.extracted
 	LANE_DB=$(HANDOFF_LANE_DB) LANE_SPEF=$(HANDOFF_WORK)/trn_lane_$(1).spef LANE_VIEWS=$(HANDOFF_LANE) \
 	  VIEW_CORNER=$(1) \
 	  $(call HANDOFF_OPENROAD,trn_lane_views_$(1),flow/scripts/lane_views.tcl)
 
-$(HANDOFF_WORK)/trn_top_view_$(1).sdc: $(HANDOFF_WORK)/func_$(1).json
+$(HANDOFF_WORK)/trn_top_view_$(1).sdc: $(HANDOFF_WORK)/$(firstword $(HANDOFF_GRADES))_func_$(1).json
 	python3 scripts/handoff_sdc.py --view $$< $$@
 
 $(HANDOFF_TOP)/trn_top_$(1).lib: $(HANDOFF_WORK)/trn_top_view_$(1).sdc $(HANDOFF_LANE)/trn_lane_$(1).lib \
@@ -69,24 +76,28 @@ $(HANDOFF_TOP)/trn_top_$(1).lib: $(HANDOFF_WORK)/trn_top_view_$(1).sdc $(HANDOFF
 endef
 
 # CONSTRAINTS
-# The project's mode constraints are evaluated on the final top at each corner, and the generator
-# writes them with plain values.
+# The project's mode constraints of each grade are evaluated on the final top at each corner, and
+# the generator writes them with plain values and the port budgets of that grade's sign-off
+# configuration. $(1) grade, $(2) mode, $(3) corner
 define handoff_constraints
-$(HANDOFF_WORK)/$(1)_$(2).json: $(HANDOFF_WORK)/trn_top.extracted $(HANDOFF_LANE)/trn_lane_$(2).lib
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF=$(HANDOFF_TOP)/trn_top_$(2).spef \
-	  HANDOFF_LANE_LIB=$(HANDOFF_LANE)/trn_lane_$(2).lib HANDOFF_RECORDS=$$@ \
-	  $(call HANDOFF_OPENROAD,$(1)_$(2),flow/scripts/handoff_constraints.tcl)
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).json: $(HANDOFF_WORK)/trn_top.extracted $(HANDOFF_LANE)/trn_lane_$(3).lib
+	HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=flow/sdc/$(call handoff_name,$(1))_$(2).sdc HANDOFF_CORNER=$(3) \
+	  HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF=$(HANDOFF_TOP)/trn_top_$(3).spef \
+	  HANDOFF_LANE_LIB=$(HANDOFF_LANE)/trn_lane_$(3).lib HANDOFF_RECORDS=$$@ \
+	  $(call HANDOFF_OPENROAD,$(1)_$(2)_$(3),flow/scripts/handoff_constraints.tcl)
 
-$(HANDOFF_TOP)/trn_top_$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2).json
-	python3 scripts/handoff_sdc.py $$< $$@
+$(HANDOFF_TOP)/$(call handoff_name,$(1))_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).json
+	python3 scripts/handoff_sdc.py --config signoff/$(call handoff_name,$(1)).toml $$< $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(grade),$(mode),$(corner))))))
 
 # FOLDER
 HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/trn_top_$(corner).lib \
-                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/trn_top_$(mode)_$(corner).sdc))
+                  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                    $(HANDOFF_TOP)/$(call handoff_name,$(grade))_$(mode)_$(corner).sdc)))
 
 $(HANDOFF_TOP)/trn_top.gds:
 	cp $(HANDOFF_TOP_GDS) $@

@@ -40,7 +40,7 @@ define lane_stamp
 endef
 
 # SYNTHESIS
-LANE_SYNTH_INPUTS = flow/lane/config.mk flow/scripts/lane_synth.tcl \
+LANE_SYNTH_INPUTS = flow/lane/config.mk flow/sdc/grades.tcl flow/scripts/lane_synth.tcl \
                     rtl/trn_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 
 $(LANE_BUILD)/stamps/synth: $(LANE_SYNTH_INPUTS) lane-force
@@ -55,7 +55,7 @@ $(LANE_BUILD)/1_synth.odb: $(LANE_BUILD)/stamps/synth
 
 # OWN STAGES
 # $(1) stage, $(2) script, $(3) input database, $(4) settings of the stage
-LANE_COMMON = flow/scripts/lane_open.tcl flow/scripts/scan_procs.tcl flow/sdc/trn_lane.sdc
+LANE_COMMON = flow/scripts/lane_open.tcl flow/scripts/scan_procs.tcl flow/sdc/trn_lane.sdc flow/sdc/grades.tcl
 LANE_COMMON_SETTINGS = $(LANE_DONT_USE) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER)
 
 define lane_stage
@@ -126,13 +126,24 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb
 	$(LANE_ORFS) do-gds
 	cp $(LANE_RESULTS)/6_final.gds $@
 
+# PATH CLASSES
+# Setup paths of the placed lane by class (ports, crossings, register to register per clock), with
+# the worst path of each in full beside the table.
+$(LANE_BUILD)/stamps/place_classes: $(LANE_BUILD)/3_3_place.odb scripts/place_classes.tcl scripts/path_classes.tcl \
+                                    $(LANE_COMMON) lane-force
+	$(call lane_stamp,)
+
+$(LANE_BUILD)/reports/place_classes.txt: $(LANE_BUILD)/stamps/place_classes
+	CLASS_DB=$(LANE_BUILD)/3_3_place.odb CLASS_OPEN=flow/scripts/lane_open.tcl CLASS_REPORT=$@ CLASS_SLACK_MAX=1000 \
+	  $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/place_classes.log scripts/place_classes.tcl
+
 # CHECKS
 # The floorplan check holds a database to the specification's layers and the lane's targets.
 lane_check_floorplan = CHECK_DB=$(1) CHECK_LIMITS=signoff/trn_lane.limits.toml CHECK_UTILIZATION=0.56 \
                        CHECK_BOTTOM_PORTS='phy_*' CHECK_HALO=2 CHECK_MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER) \
                        $(LANE_OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-groute lane-final lane-early lane-floorplan-bad
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-classes lane-cts lane-groute lane-final lane-early lane-floorplan-bad
 
 lane-synth: $(LANE_BUILD)/1_synth.odb
 	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(LANE_BUILD)/reports/asap7/trn_lane/base/synth_stat.txt
@@ -145,6 +156,9 @@ lane-gpl: $(LANE_BUILD)/3_2_scan_chains.odb
 
 lane-place: $(LANE_BUILD)/3_3_place.odb
 	$(call lane_check_floorplan,$<)
+
+lane-classes: $(LANE_BUILD)/reports/place_classes.txt
+	@cat $<
 
 lane-cts: $(LANE_BUILD)/4_3_cts_fast.odb
 

@@ -14,6 +14,14 @@ FLAT_TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
 FLAT_TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
 FLAT_SDC ?= flow/sdc/trn_flat.sdc
 
+# SPEED GRADES
+# Flat timing runs at each grade into a folder of its own (make flat-timing FLAT_GRADE=32g). Clock
+# arrivals, insertion and skew do not depend on the grade, so they are measured once a corner, in
+# the functional sessions of the grade that the flow closes at.
+FLAT_GRADES = 32g 36g
+FLAT_GRADE ?= 36g
+ARRIVAL_GRADE = 36g
+
 LAYOUT_LANE_DB ?= $(LANE_BUILD)/final.odb
 LAYOUT_TOP_DB ?= $(TOP_BUILD)/final.odb
 
@@ -45,43 +53,53 @@ define check_summary
 endef
 
 # FLAT SESSIONS
-# One sta session for each mode and corner. The functional ones also measure the clock arrivals.
-# A session that fails leaves no result, which its check then reports.
-# $(1) mode, $(2) corner
+# One sta session for each grade, mode and corner. The functional ones of the arrival grade also
+# measure the clock arrivals. A session that fails leaves no result, which its check then reports.
+# $(1) grade, $(2) mode, $(3) corner
 define flat_session
-.PHONY: flat-$(1)-$(2)
-flat-$(1)-$(2):
-	@rm -rf $(TIMING_CHECKS_DIR)/flat_timing/$(1)_$(2) \
-	  $(if $(filter func,$(1)),$(TIMING_CHECKS_DIR)/clock_arrivals/$(2) $(TIMING_CHECKS_DIR)/clock_insertion/$(2))
-	@mkdir -p $(TIMING_CHECKS_DIR)/flat_timing/$(1)_$(2)
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC) \
+.PHONY: flat-$(1)-$(2)-$(3)
+flat-$(1)-$(2)-$(3):
+	@rm -rf $(TIMING_CHECKS_DIR)/flat_timing_$(1)/$(2)_$(3) \
+	  $(if $(filter func_$(ARRIVAL_GRADE),$(2)_$(1)),$(TIMING_CHECKS_DIR)/clock_arrivals/$(3) $(TIMING_CHECKS_DIR)/clock_insertion/$(3))
+	@mkdir -p $(TIMING_CHECKS_DIR)/flat_timing_$(1)/$(2)_$(3)
+	FLAT_GRADE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
-	  FLAT_OUT=$(TIMING_CHECKS_DIR)/flat_timing ARRIVAL_OUT=$(TIMING_CHECKS_DIR)/clock_arrivals \
-	  INSERTION_OUT=$(TIMING_CHECKS_DIR)/clock_insertion \
+	  FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(3)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) FLAT_OUT=$(TIMING_CHECKS_DIR)/flat_timing_$(1) \
+	  $(if $(filter func_$(ARRIVAL_GRADE),$(2)_$(1)),ARRIVAL_OUT=$(TIMING_CHECKS_DIR)/clock_arrivals INSERTION_OUT=$(TIMING_CHECKS_DIR)/clock_insertion) \
 	  timeout $(TIMING_CHECKS_TIMEOUT) sta -no_init -exit -threads 1 scripts/flat_timing.tcl \
-	  > $(TIMING_CHECKS_DIR)/flat_timing/$(1)_$(2)/sta.log 2>&1 || \
-	  echo "Error: sta ended with status $$$$?" | tee -a $(TIMING_CHECKS_DIR)/flat_timing/$(1)_$(2)/sta.log
+	  > $(TIMING_CHECKS_DIR)/flat_timing_$(1)/$(2)_$(3)/sta.log 2>&1 || \
+	  echo "Error: sta ended with status $$$$?" | tee -a $(TIMING_CHECKS_DIR)/flat_timing_$(1)/$(2)_$(3)/sta.log
 endef
 
-$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
+$(foreach grade,$(FLAT_GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(eval $(call flat_session,$(grade),$(mode),$(corner))))))
 
 # CHECKS
-# Flat timing covers every mode at both corners, the arrival checks the functional mode.
+# Flat timing covers every mode at both corners at each grade, the arrival checks the functional
+# mode.
 FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
 ARRIVAL_CORNERS ?= SS FF
 FLAT_DESIGN = $(FLAT_TOP_NETLIST) and $(FLAT_LANE_NETLIST)
+ARRIVAL_LOG = $(TIMING_CHECKS_DIR)/flat_timing_$(ARRIVAL_GRADE)/func_$$part/sta.log
 
 .PHONY: flat-timing clock-arrivals clock-insertion layout-figures vt-mix lane-area timing-checks
 
-flat-timing: $(addprefix flat-,$(subst _,-,$(FLAT_RUNS)))
-	$(call check_summary,flat_timing,Flat timing of $(FLAT_DESIGN),$(FLAT_RUNS),$(TIMING_CHECKS_DIR)/flat_timing/$$part/sta.log)
+# $(1) grade
+define flat_timing
+.PHONY: flat-timing-$(1)
+flat-timing-$(1): $(addprefix flat-$(1)-,$(subst _,-,$(FLAT_RUNS)))
+	$$(call check_summary,flat_timing_$(1),Flat timing at $(1) of $$(FLAT_DESIGN),$$(FLAT_RUNS),$$(TIMING_CHECKS_DIR)/flat_timing_$(1)/$$$$part/sta.log)
+endef
 
-clock-arrivals: $(addprefix flat-func-,$(ARRIVAL_CORNERS))
-	$(call check_summary,clock_arrivals,Clock arrivals at crossing flops in flat timing of $(FLAT_DESIGN),$(ARRIVAL_CORNERS),$(TIMING_CHECKS_DIR)/flat_timing/func_$$part/sta.log)
+$(foreach grade,$(FLAT_GRADES),$(eval $(call flat_timing,$(grade))))
 
-clock-insertion: $(addprefix flat-func-,$(ARRIVAL_CORNERS))
-	$(call check_summary,clock_insertion,Insertion delay and skew in flat timing of $(FLAT_DESIGN),$(ARRIVAL_CORNERS),$(TIMING_CHECKS_DIR)/flat_timing/func_$$part/sta.log)
+flat-timing: flat-timing-$(FLAT_GRADE)
+
+clock-arrivals: $(addprefix flat-$(ARRIVAL_GRADE)-func-,$(ARRIVAL_CORNERS))
+	$(call check_summary,clock_arrivals,Clock arrivals at crossing flops in flat timing of $(FLAT_DESIGN),$(ARRIVAL_CORNERS),$(ARRIVAL_LOG))
+
+clock-insertion: $(addprefix flat-$(ARRIVAL_GRADE)-func-,$(ARRIVAL_CORNERS))
+	$(call check_summary,clock_insertion,Insertion delay and skew in flat timing of $(FLAT_DESIGN),$(ARRIVAL_CORNERS),$(ARRIVAL_LOG))
 
 layout-figures:
 	@rm -rf $(TIMING_CHECKS_DIR)/vt_mix/databases $(TIMING_CHECKS_DIR)/lane_area/databases
@@ -98,9 +116,10 @@ vt-mix: layout-figures
 lane-area: layout-figures
 	$(call check_summary,lane_area,Lane utilization and channels of $(LAYOUT_LANE_DB) and $(LAYOUT_TOP_DB),databases,$(TIMING_CHECKS_DIR)/vt_mix/layout.log)
 
-# Every check runs, and the target fails if one of them fails.
+# Every check runs, and the target fails if one of them fails. Both grades' sessions share make's
+# jobs.
 timing-checks:
-	$(MAKE) --no-print-directory -k flat-timing clock-arrivals clock-insertion vt-mix lane-area
+	$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_GRADES)) clock-arrivals clock-insertion vt-mix lane-area
 
 # INPUTS BEFORE SIGN-OFF
 # Netlists and placement parasitics from the databases, in sign-off's folder layout:
@@ -117,10 +136,13 @@ flat-inputs:
 	  openroad -exit -no_init -threads 1 -log $(INPUTS_DIR)/trn_top.log scripts/flat_inputs.tcl
 
 # BAD INPUTS
-# Each check must fail on a bad input and name the fault. One functional session at SS reads a
-# lane with a delay chain on its ck_half tree, an SDC with a tightened ck_phy budget, and top
-# parasitics without the net of cfg_data[0], which joins a top driver to all eight lanes. The
-# layout checks read a lane swapped to SLVT and filled to 60%, and a top with a widened channel.
+# Each check must fail on a bad input and name the fault. One functional session at SS, at the
+# arrival grade, reads a lane with a delay chain on its ck_half tree, an SDC with a tightened ck_phy
+# budget, and top parasitics without the net of sweep_start[0], which joins a top driver to lane 0's
+# pin. A configuration bit would not serve, because its port net ends at the broadcast tree's root
+# buffer inside the top, and dropping it leaves its driver with no parasitics rather than part of
+# them. The layout checks read a lane swapped to SLVT and filled to 60%, and a top with a widened
+# channel.
 BAD_DIR = $(TIMING_CHECKS_DIR)/timing_bad
 
 # $(1) check folder, $(2) expected finding
@@ -139,8 +161,8 @@ timing-checks-bad:
 	@mkdir -p $(BAD_DIR)
 	INPUTS_DB=$(LAYOUT_LANE_DB) INPUTS_EDIT=tests/timing_bad/lane_clock_delay.tcl INPUTS_OUT=$(BAD_DIR)/trn_lane \
 	  openroad -exit -no_init -threads 1 -log $(BAD_DIR)/trn_lane.log scripts/flat_inputs.tcl
-	awk -v net='cfg_data[0]' -f tests/timing_bad/drop_net.awk $(FLAT_TOP_SPEF_SS) > $(BAD_DIR)/top_SS.spef
-	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR) FLAT_RUNS=func_SS ARRIVAL_CORNERS=SS \
+	awk -v net='sweep_start[0]' -f tests/timing_bad/drop_net.awk $(FLAT_TOP_SPEF_SS) > $(BAD_DIR)/top_SS.spef
+	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR) FLAT_GRADE=$(ARRIVAL_GRADE) FLAT_RUNS=func_SS ARRIVAL_CORNERS=SS \
 	  FLAT_SDC=tests/timing_bad/trn_flat_tight.sdc FLAT_LANE_NETLIST=$(BAD_DIR)/trn_lane/layout/final.v \
 	  FLAT_LANE_SPEF_SS=$(BAD_DIR)/trn_lane/parasitics/SS.spef FLAT_TOP_SPEF_SS=$(BAD_DIR)/top_SS.spef \
 	  flat-timing clock-arrivals clock-insertion
@@ -148,8 +170,8 @@ timing-checks-bad:
 	  openroad -exit -no_init -threads 1 -log $(BAD_DIR)/databases.log tests/timing_bad/layout_bad.tcl
 	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR) LAYOUT_LANE_DB=$(BAD_DIR)/databases/trn_lane.odb \
 	  LAYOUT_TOP_DB=$(BAD_DIR)/databases/trn_top.odb vt-mix lane-area
-	$(call expect_failure,flat_timing,func_SS: setup slack)
-	$(call expect_failure,flat_timing,func_SS: 1 drivers with parasitics that miss some of their loads)
+	$(call expect_failure,flat_timing_$(ARRIVAL_GRADE),func_SS: setup slack)
+	$(call expect_failure,flat_timing_$(ARRIVAL_GRADE),func_SS: 1 drivers with parasitics that miss some of their loads)
 	$(call expect_failure,clock_arrivals,lane ck_phy -> ck_half: )
 	$(call expect_failure,clock_insertion,ck_half skew across the hierarchy)
 	$(call expect_failure,vt_mix,trn_lane: SLVT)

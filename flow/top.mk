@@ -33,7 +33,7 @@ define top_stamp
 endef
 
 # SYNTHESIS
-TOP_SYNTH_INPUTS = flow/top/config.mk flow/scripts/top_canonicalize.tcl flow/sdc/trn_top.sdc \
+TOP_SYNTH_INPUTS = flow/top/config.mk flow/scripts/top_canonicalize.tcl flow/sdc/trn_top.sdc flow/sdc/grades.tcl \
                    rtl/trn_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
                    $(sort $(wildcard rtl/top/*.sv))
 
@@ -51,7 +51,7 @@ $(TOP_BUILD)/synth/trn_top.v: $(TOP_BUILD)/stamps/synth
 # LANE VIEWS
 # Each corner is written in a session of its own.
 $(TOP_BUILD)/stamps/lane_views: $(TOP_LANE_DB) $(TOP_LANE_SPEF) flow/scripts/lane_views.tcl flow/scripts/clock_procs.tcl \
-                                 flow/sdc/trn_lane_view.sdc top-force
+                                 flow/sdc/trn_lane_view.sdc flow/sdc/grades.tcl top-force
 	$(call top_stamp,)
 
 $(TOP_LANE_VIEWS)/trn_lane_slow.lib: $(TOP_BUILD)/stamps/lane_views
@@ -65,7 +65,8 @@ $(TOP_LANE_VIEWS)/trn_lane_slow.lib: $(TOP_BUILD)/stamps/lane_views
 
 # OWN STAGES
 # $(1) stage, $(2) script, $(3) inputs, $(4) settings of the stage
-TOP_COMMON = flow/scripts/top_open.tcl flow/scripts/scan_procs.tcl flow/sdc/trn_top.sdc $(TOP_LANE_VIEWS)/trn_lane_slow.lib
+TOP_COMMON = flow/scripts/top_open.tcl flow/scripts/scan_procs.tcl flow/sdc/trn_top.sdc flow/sdc/grades.tcl \
+             $(TOP_LANE_VIEWS)/trn_lane_slow.lib
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1): $(3) $(2) $(TOP_COMMON) top-force
@@ -225,6 +226,16 @@ $(TOP_BUILD)/reports/slot_place.txt: $(TOP_BUILD)/stamps/slot_place
 $(TOP_BUILD)/reports/slot_groute.txt: $(TOP_BUILD)/stamps/slot_groute
 	SLOT_DB=$(TOP_BUILD)/5_1_groute_slow.odb SLOT_REPORT=$@ openroad -exit -no_init -threads 1 -log $(TOP_BUILD)/logs/slot_groute.log scripts/slot_congestion.tcl
 
+# PATH CLASSES
+# Setup paths of the placed top by class, as for the lane, with the lanes timed by their views.
+$(TOP_BUILD)/stamps/place_classes: $(TOP_BUILD)/3_1_place.odb scripts/place_classes.tcl scripts/path_classes.tcl \
+                                   $(TOP_COMMON) top-force
+	$(call top_stamp,)
+
+$(TOP_BUILD)/reports/place_classes.txt: $(TOP_BUILD)/stamps/place_classes
+	CLASS_DB=$(TOP_BUILD)/3_1_place.odb CLASS_OPEN=flow/scripts/top_open.tcl CLASS_REPORT=$@ CLASS_SLACK_MAX=100 \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place_classes.log scripts/place_classes.tcl
+
 # FINAL CHECK
 # Setup and hold in both modes at both corners, slew and capacitance at the slow corner, and clock
 # pin slew at TT, all on the stage's own extraction. Every session runs, and the check fails when
@@ -301,7 +312,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # TARGETS
-.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-groute top-final
+.PHONY: top-synth top-views top-floorplan top-place top-classes top-early top-cts top-groute top-final
 
 top-synth: $(TOP_BUILD)/synth/trn_top.v
 	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(TOP_BUILD)/reports/asap7/trn_top/base/synth_stat.txt
@@ -331,6 +342,9 @@ top-floorplan-bad: $(TOP_BUILD)/3_1_place.odb
 	  { echo "The floorplan check missed the lane pins under map 0"; exit 1; }
 	@grep -c "^FAIL pin u_lane_0/" $(TOP_BUILD)/floorplan_bad/check.log
 	@echo "The floorplan check rejected map 0 over its lane's pins as expected"
+
+top-classes: $(TOP_BUILD)/reports/place_classes.txt
+	@cat $<
 
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 	@cat $(TOP_BUILD)/reports/cts_clocks.txt

@@ -1,3 +1,4 @@
+set grade $::env(FLAT_GRADE)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set run ${mode}_$corner
@@ -240,7 +241,7 @@ if {[llength $partial_unexplained]} {
   lappend failures "[llength $partial_unexplained] drivers with parasitics that miss some of their loads, first [lindex $partial_unexplained 0]"
 }
 
-set lines [list "$mode at $corner"]
+set lines [list "$mode at $corner, grade $grade"]
 lappend lines [format "  setup  WNS %9s ps  TNS %12s ps  %6d violating endpoints" $setup_wns $setup_tns $setup_violations]
 lappend lines [format "  hold   WNS %9s ps  TNS %12s ps  %6d violating endpoints" $hold_wns $hold_tns $hold_violations]
 lappend lines "  pulse width violations: $pulse_violations"

@@ -1,10 +1,4 @@
-include = "signoff/trn_lane.limits.toml"
-design = "designs/trn_lane.json"
-
-[files]
-synth = "build/trn_lane/synth/trn_lane.v"
-odb = "build/trn_lane/final.odb"
-gds = "build/trn_lane/final.gds"
+include = ["signoff/trn_lane.limits.toml", "signoff/trn_lane.common.toml"]
 
 [[mode]]
 name = "func"
@@ -14,22 +8,8 @@ sdc = ["flow/sdc/trn_lane_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/trn_lane_shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.v"]
-
-# PORT BUDGETS
-# The PHY ports carry the specification's budgets. The top-edge ports are registered on both sides,
-# and each side takes half of its clock's period.
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
-
+# PHY PORT BUDGETS
+# The lane's PHY ports carry the specification's budgets at 32 Gbps.
 [[timing.port]]
 name = "phy_rx_data*"
 input_ns = [0.060, 0.380]
@@ -41,63 +21,3 @@ output_ns = [0.0, 0.425]
 [[timing.port]]
 name = "phy_code*"
 output_ns = [0.0, 1.5]
-
-[[timing.port]]
-name = "slot_grant"
-input_ns = [0.0, 0.9412]
-
-[[timing.port]]
-name = "slot_req"
-output_ns = [0.0, 0.9412]
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 1.8824]
-
-[[timing.port]]
-name = "sweep_st*"
-input_ns = [0.0, 1.8824]
-
-[[timing.port]]
-name = "sweep_type"
-input_ns = [0.0, 1.8824]
-
-[[timing.port]]
-name = "map_*"
-output_ns = [0.0, 1.8824]
-
-[[timing.port]]
-name = "sweep_done*"
-output_ns = [0.0, 1.8824]
-
-[[timing.port]]
-name = "div_sync"
-input_ns = [0.0, 0.4706]
-
-[[timing.port]]
-name = "rst_*"
-input_ns = [0.0, 0.4706]
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.0, 0.4706]
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.4706]
-output_ns = [0.0, 0.4706]
-
-# SCAN
-# The scan flops, their chains and the test enables of the clock gates are added after synthesis.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis; in functional mode scan_en and test_mode are 0"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]",
-         "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
-reason = "the configuration bus is as wide as the register data, and no lane register is wider than 22 bits"

@@ -12,8 +12,12 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = flow/scripts/lane_synth.tcl
 export CORNER                 = WC
 
-# The SDC sets its periods by mode, so ABC's target is given here.
-export ABC_CLOCK_PERIOD_IN_PS = 941
+# The SDC sets its periods by mode, so ABC's target is given here: ck_phy's period at the grade
+# that the flow closes at, from the grade table.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell tclsh flow/sdc/grades.tcl)
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+  $(error flow/sdc/grades.tcl gave no synthesis clock period)
+endif
 
 # LVT leads, so flops and clock buffers are LVT. SLVT goes where it buys speed and must stay
 # under 35% of the cells.

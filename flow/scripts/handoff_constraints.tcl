@@ -1,4 +1,5 @@
 set mode $::env(HANDOFF_MODE)
+set mode_sdc $::env(HANDOFF_MODE_SDC)
 set corner $::env(HANDOFF_CORNER)
 set lib_corner [dict get {slow SS typical TT fast FF} $corner]
 
@@ -83,7 +84,7 @@ foreach command $query_commands {
 # The clock trees are built, so the port budgets count from the registers' mean arrival. The
 # parasitics are read again after the SDC, because a load set after them is timed wrongly until then.
 set ::clock_tree_built 1
-source flow/sdc/trn_top_$mode.sdc
+source $mode_sdc
 foreach command $sdc_commands {
   if {[llength [info commands $command]]} {
     trace remove execution $command enter record_command
@@ -279,9 +280,9 @@ foreach line [split [read $file] \n] {
 close $file
 
 # OUTPUT
-set sdc_files [concat trn_top_$mode.sdc [lsort -unique [lmap record $::records {file tail [lindex $record 0]}]]]
+set sdc_files [concat [file tail $mode_sdc] [lsort -unique [lmap record $::records {file tail [lindex $record 0]}]]]
 set file [open $::env(HANDOFF_RECORDS) w]
-puts $file [json_object [list mode [json_string $mode] corner [json_string $corner] \
+puts $file [json_object [list mode [json_string $mode] grade [json_string $::grade] corner [json_string $corner] \
   database [json_string $::env(HANDOFF_DB)] parasitics [json_string $::env(HANDOFF_SPEF)] \
   lane_liberty [json_string $::env(HANDOFF_LANE_LIB)] sdc [json_list [lmap name $sdc_files {json_string $name}]] \
   records [json_list $entries]]]

@@ -1,19 +1,21 @@
 source /opt/signoff/sdc.tcl
+source flow/sdc/grades.tcl
 
 # MODE
 # The flow reads this file as it stands, with test_mode and scan_en free, so that every register is
-# timed and repaired in both modes. The sign-off mode files set lane_mode to func or shift first.
+# timed and repaired in both modes. The sign-off mode files set lane_mode to func or shift, and the
+# speed grade, first.
 if {![info exists lane_mode]} {
   set lane_mode flow
 }
 
 # CLOCKS
 if {$lane_mode eq "shift"} {
-  set phy_period 10000.0
+  set phy_period [dict get $speed shift_period]
   set half_period $phy_period
   set quarter_period $phy_period
 } else {
-  set phy_period 941.176
+  set phy_period [dict get $speed phy_period]
   set half_period [expr {2 * $phy_period}]
   set quarter_period [expr {4 * $phy_period}]
 }
@@ -32,13 +34,13 @@ if {$lane_mode eq "shift"} {
 
 # UNCERTAINTY AND DERATES
 if {$lane_mode eq "shift"} {
-  set_clock_uncertainty -setup 300 [get_clocks {ck_phy ck_half ck_quarter}]
+  set_clock_uncertainty -setup [dict get $speed shift_setup_uncertainty] [get_clocks {ck_phy ck_half ck_quarter}]
 } else {
-  set_clock_uncertainty -setup 28.24 [get_clocks ck_phy]
-  set_clock_uncertainty -setup 56.48 [get_clocks ck_half]
-  set_clock_uncertainty -setup 112.95 [get_clocks ck_quarter]
+  set_clock_uncertainty -setup [dict get $speed phy_setup_uncertainty] [get_clocks ck_phy]
+  set_clock_uncertainty -setup [dict get $speed half_setup_uncertainty] [get_clocks ck_half]
+  set_clock_uncertainty -setup [dict get $speed quarter_setup_uncertainty] [get_clocks ck_quarter]
 }
-set_clock_uncertainty -hold 10 [get_clocks {ck_phy ck_half ck_quarter}]
+set_clock_uncertainty -hold [dict get $speed hold_uncertainty] [get_clocks {ck_phy ck_half ck_quarter}]
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -59,22 +61,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # PHY INTERFACE
-# In the flow the receive inputs get the lane's share of the block's 60 ps hold budget, which
-# counts from the block's mean arrival over the whole tree. The share is derived in the
-# specification's port budgets section, at each corner.
+# In the flow the receive inputs get the lane's share of the block's minimum input delay, which
+# counts from the block's mean arrival over the whole tree. The share is that minimum less the
+# lane's mean offset, the OCV on the unshared trunk and the flat against block-alone difference,
+# 35 ps at SS and 28 ps at FF, as derived in the specification's port budgets section.
+set rx_min [dict get $speed receive_min]
 if {$lane_mode eq "flow"} {
   set rx_corner [expr {[info exists ::env(LANE_CORNER)] ? $::env(LANE_CORNER) : "slow"}]
-  set rx_min [dict get {slow 25 fast 32} $rx_corner]
-} else {
-  set rx_min 60
+  set rx_min [expr {$rx_min - [dict get {slow 35 fast 28} $rx_corner]}]
 }
 set at_phy [at_mean_arrival ck_phy]
 set at_quarter [at_mean_arrival ck_quarter]
-set_input_delay {*}$at_phy -max 380 [get_ports phy_rx_data*]
+set_input_delay {*}$at_phy -max [dict get $speed receive_max] [get_ports phy_rx_data*]
 set_input_delay {*}$at_phy -min $rx_min [get_ports phy_rx_data*]
-set_output_delay {*}$at_phy -max 425 [get_ports phy_cmd*]
+set_output_delay {*}$at_phy -max [dict get $speed command_max] [get_ports phy_cmd*]
 set_output_delay {*}$at_phy -min 0 [get_ports phy_cmd*]
-set_output_delay {*}$at_quarter -max 1500 [get_ports phy_code*]
+set_output_delay {*}$at_quarter -max [dict get $speed code_max] [get_ports phy_code*]
 set_output_delay {*}$at_quarter -min 0 [get_ports phy_code*]
 
 # TOP INTERFACE

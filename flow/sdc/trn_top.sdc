@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
+source flow/sdc/grades.tcl
 
 # MODE
 # The flow reads this file as it stands, with test_mode and scan_en free, so that every register is
-# timed and repaired in both modes. The sign-off mode files set top_mode to func or shift first.
+# timed and repaired in both modes. The sign-off mode files set top_mode to func or shift, and the
+# speed grade, first.
 # The flow's shift sessions set flow_shift, which times shift with test_mode free, because OpenSTA
 # passes no clock edge through a clock gate whose SE is held at 1.
 if {![info exists top_mode]} {
@@ -25,9 +27,9 @@ if {$top_mode eq "func"} {
 
 # CK_PHY
 if {$divided} {
-  set phy_period 941.176
+  set phy_period [dict get $speed phy_period]
 } else {
-  set phy_period 10000.0
+  set phy_period [dict get $speed shift_period]
 }
 create_clock -name ck_phy -period $phy_period [get_ports ck_phy]
 
@@ -49,7 +51,8 @@ if {$divided} {
 
 # CK_REG
 # In shift the register clock mux selects ck_phy, and ck_reg reaches no register.
-create_clock -name ck_reg -period 10000.0 [get_ports ck_reg]
+set register_period [dict get $speed register_period]
+create_clock -name ck_reg -period $register_period [get_ports ck_reg]
 
 if {$top_mode in {flow flow_shift}} {
   # With test_mode free, the register clock mux passes both clocks into the register port. The flow
@@ -70,14 +73,14 @@ if {$top_mode in {flow flow_shift}} {
 
 # UNCERTAINTY AND DERATES
 if {$divided} {
-  set_clock_uncertainty -setup 28.24 [get_clocks ck_phy]
-  set_clock_uncertainty -setup 56.48 [get_clocks ck_half]
-  set_clock_uncertainty -setup 112.95 [get_clocks ck_quarter]
+  set_clock_uncertainty -setup [dict get $speed phy_setup_uncertainty] [get_clocks ck_phy]
+  set_clock_uncertainty -setup [dict get $speed half_setup_uncertainty] [get_clocks ck_half]
+  set_clock_uncertainty -setup [dict get $speed quarter_setup_uncertainty] [get_clocks ck_quarter]
 } else {
-  set_clock_uncertainty -setup 300 [get_clocks {ck_phy ck_half ck_quarter}]
+  set_clock_uncertainty -setup [dict get $speed shift_setup_uncertainty] [get_clocks {ck_phy ck_half ck_quarter}]
 }
-set_clock_uncertainty -setup 300 [get_clocks ck_reg]
-set_clock_uncertainty -hold 10 [all_clocks]
+set_clock_uncertainty -setup [dict get $speed register_setup_uncertainty] [get_clocks ck_reg]
+set_clock_uncertainty -hold [dict get $speed hold_uncertainty] [all_clocks]
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -111,41 +114,47 @@ if {[info exists corners] && [llength $corners] == 1} {
 }
 
 # PHY INTERFACE
-# phy_sync runs into a top ck_phy register. In the flow it gets the block's 60 ps less the offset
-# of the top's ck_phy registers from the block's mean and 5 ps for flat against block-alone hold,
-# as derived in the specification's port budgets section: 20 ps at SS, where the top's registers
-# are later than the block's mean, and the full 60 ps at FF, where they are earlier.
+# phy_sync runs into a top ck_phy register. In the flow it gets the block's minimum input delay
+# less the offset of the top's ck_phy registers from the block's mean and 5 ps for flat against
+# block-alone hold, rounded down, as derived in the specification's port budgets section: 40 ps
+# less at SS, where the top's registers are later than the block's mean, and the full minimum at
+# FF, where they are earlier.
+set rx_min [dict get $speed receive_min]
 set phy_inputs [get_ports {phy_rx_data* phy_sync}]
-set_input_delay {*}$at_phy -max 380 $phy_inputs
+set_input_delay {*}$at_phy -max [dict get $speed receive_max] $phy_inputs
 if {$top_mode in {flow flow_shift}} {
-  set_input_delay {*}$at_phy -min 60 [get_ports phy_rx_data*]
-  set_input_delay {*}$at_phy -min [dict get {slow 20 fast 60 typical 60} $flow_corner] [get_ports phy_sync]
+  set sync_offset [dict get {slow 40 fast 0 typical 0} $flow_corner]
+  set_input_delay {*}$at_phy -min $rx_min [get_ports phy_rx_data*]
+  set_input_delay {*}$at_phy -min [expr {$rx_min - $sync_offset}] [get_ports phy_sync]
 } else {
-  set_input_delay {*}$at_phy -min 60 $phy_inputs
+  set_input_delay {*}$at_phy -min $rx_min $phy_inputs
 }
 
+set command_max [dict get $speed command_max]
 set phy_outputs [get_ports {phy_cmd* phase_quarter}]
-set_output_delay {*}$at_phy -max 425 $phy_outputs
+set_output_delay {*}$at_phy -max $command_max $phy_outputs
 set_output_delay {*}$at_phy -min 0 $phy_outputs
 
-set_output_delay {*}$at_quarter -max 1500 [get_ports phy_code*]
+set_output_delay {*}$at_quarter -max [dict get $speed code_max] [get_ports phy_code*]
 set_output_delay {*}$at_quarter -min 0 [get_ports phy_code*]
 
 # CONTROLLER INTERFACE
+set controller_max [dict get $speed controller_max]
 set controller_inputs [get_ports {ctl_slot_ready* ctl_refresh*}]
-set_input_delay {*}$at_half -max 940 $controller_inputs
+set_input_delay {*}$at_half -max $controller_max $controller_inputs
 set_input_delay {*}$at_half -min 0 $controller_inputs
-set_output_delay {*}$at_half -max 940 [get_ports ctl_slot_valid*]
+set_output_delay {*}$at_half -max $controller_max [get_ports ctl_slot_valid*]
 set_output_delay {*}$at_half -min 0 [get_ports ctl_slot_valid*]
 
 # phase_half comes from a ck_phy flop and gets the budget of the PHY command pins.
-set_output_delay {*}$at_phy -max 425 [get_ports phase_half]
+set_output_delay {*}$at_phy -max $command_max [get_ports phase_half]
 set_output_delay {*}$at_phy -min 0 [get_ports phase_half]
 
 # REGISTER PORT
+set register_max [dict get $speed register_max]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}$at_reg -max 5500 $register_inputs
+set_input_delay {*}$at_reg -max $register_max $register_inputs
 set_input_delay {*}$at_reg -min 0 $register_inputs
 if {$top_mode eq "flow_shift"} {
   # In shift the flow repairs the register inputs against the block's budget, which counts from the
@@ -154,7 +163,7 @@ if {$top_mode eq "flow_shift"} {
   # port budgets section: -100 ps at SS, 0 at FF.
   set_input_delay {*}$at_reg -min [dict get {slow -100 fast 0 typical 0} $flow_corner] $register_inputs
 }
-set_output_delay {*}$at_reg -max 5500 $register_outputs
+set_output_delay {*}$at_reg -max $register_max $register_outputs
 set_output_delay {*}$at_reg -min 0 $register_outputs
 
 if {$divided} {
@@ -191,9 +200,10 @@ set test_outputs [get_ports scan_out*]
 if {$divided} {
   set test_inputs [lsearch -all -inline -not -exact $test_inputs [get_ports {scan_in[35]}]]
   set test_outputs [lsearch -all -inline -not -exact $test_outputs [get_ports {scan_out[35]}]]
-  set_input_delay {*}$at_reg -max 5000 [get_ports {scan_in[35]}]
+  set register_half_period [expr {0.5 * $register_period}]
+  set_input_delay {*}$at_reg -max $register_half_period [get_ports {scan_in[35]}]
   set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[35]}]
-  set_output_delay {*}$at_reg -max 5000 [get_ports {scan_out[35]}]
+  set_output_delay {*}$at_reg -max $register_half_period [get_ports {scan_out[35]}]
   set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[35]}]
 }
 set_input_delay {*}$at_phy -max $phy_half_period $test_inputs

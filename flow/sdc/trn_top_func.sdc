@@ -1,2 +1,3 @@
+set grade 32g
 set top_mode func
 source flow/sdc/trn_top.sdc

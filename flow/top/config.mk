@@ -15,7 +15,12 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_BLACKBOXES       = trn_lane
 export SYNTH_CANONICALIZE_TCL = flow/scripts/top_canonicalize.tcl
 export CORNER                 = WC
-export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# ABC's target is ck_phy's period at the grade that the flow closes at, from the grade table.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell tclsh flow/sdc/grades.tcl)
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+  $(error flow/sdc/grades.tcl gave no synthesis clock period)
+endif
 
 export ASAP7_USE_VT = LVT RVT SLVT
 

@@ -1,0 +1,3 @@
+set grade 36g
+set lane_mode shift
+source flow/sdc/trn_lane.sdc

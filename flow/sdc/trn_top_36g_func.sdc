@@ -1,0 +1,3 @@
+set grade 36g
+set top_mode func
+source flow/sdc/trn_top.sdc
