@@ -127,8 +127,10 @@ handoff:
 
 # CHECKS
 # The read-back check compares the pin lists of the views with the netlists and reads each SDC
-# against the netlist, failing on any warning. It must reject a broken copy of the folder: one
-# Liberty pin dropped, one SDC line naming a port that does not exist, and one SPEF missing.
+# against the netlist, failing on any warning. Each SDC must also name its own grade's mode file
+# and give ck_phy the period of the grade table. The check must reject a broken copy of the
+# folder: one Liberty pin dropped, one SDC line naming a port that does not exist, one SPEF
+# missing, and a 32 Gbps SDC under a 36 Gbps name.
 HANDOFF_BAD ?= $(HANDOFF_DIR)_bad
 
 handoff-check:
@@ -142,7 +144,9 @@ handoff-check-bad:
 	  echo "The hand-off check passed a broken copy"; exit 1; fi
 	@for finding in "pins: trn_top_slow.lib lacks netlist ports: 1 (phy_sync)" \
 	    "constraints: trn_top_func_slow.sdc: .*no_such_port" \
-	    "files: missing or empty trn_top/trn_top_typical.spef"; do \
+	    "files: missing or empty trn_top/trn_top_typical.spef" \
+	    "constraints: trn_top_36g_func_fast.sdc: its header does not name flow/sdc/trn_top_36g_func.sdc" \
+	    "constraints: trn_top_36g_func_fast.sdc: ck_phy period 941.176 ps"; do \
 	  grep -q "^FAIL .*$$finding" $(HANDOFF_BAD)/check/summary.txt || \
 	    { echo "The hand-off check missed: $$finding"; exit 1; }; done
 	@grep "^FAIL" $(HANDOFF_BAD)/check/summary.txt

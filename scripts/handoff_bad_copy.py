@@ -8,6 +8,7 @@ BROKEN_LIBERTY = "trn_top/trn_top_slow.lib"
 DROPPED_PIN = "phy_sync"
 BROKEN_SDC = "trn_top/trn_top_func_slow.sdc"
 MISSING = "trn_top/trn_top_typical.spef"
+SWAPPED_SDC = ("trn_top/trn_top_func_fast.sdc", "trn_top/trn_top_36g_func_fast.sdc")
 
 
 def drop_pin(text, pin):
@@ -54,6 +55,12 @@ def main():
     sdc.write_text(text)
 
     (copy / MISSING).unlink()
+
+    # The 32 Gbps file under the 36 Gbps name reads without a warning, so only the grade checks
+    # can find it.
+    grade_source, grade_target = SWAPPED_SDC
+    (copy / grade_target).unlink()
+    (copy / grade_target).symlink_to(source / grade_source)
 
 
 if __name__ == "__main__":

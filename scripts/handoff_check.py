@@ -9,6 +9,8 @@ from pathlib import Path
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
+GRADES = {"32g": "trn_top", "36g": "trn_top_36g"}
+GRADE_TABLE = "flow/sdc/grades.tcl"
 UNMATCHED = re.compile(r"not found|matches nothing|no matching", re.IGNORECASE)
 SIGNOFF_ONLY = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff|-reference_pin")
 
@@ -23,8 +25,40 @@ def expected_files():
     for corner in CORNERS:
         files += [f"trn_top/trn_top_{corner}.lib", f"trn_top/trn_top_{corner}.spef",
                   f"trn_lane/trn_lane_{corner}.lib", f"trn_lane/trn_lane_insertion_{corner}.txt"]
-        files += [f"trn_top/trn_top_{mode}_{corner}.sdc" for mode in MODES]
+        files += [f"trn_top/{sdc_name(grade, mode, corner)}" for grade in GRADES for mode in MODES]
     return files
+
+
+def sdc_name(grade, mode, corner):
+    return f"{GRADES[grade]}_{mode}_{corner}.sdc"
+
+
+# GRADE TABLE
+PERIOD_SCRIPT = """
+if {[catch {source %s} message]} {
+  puts stderr $message
+  exit 1
+}
+foreach name $grade_names {
+  puts "$name [dict get $grades $name phy_period] [dict get $grades $name shift_period]"
+}
+"""
+
+
+def phy_periods():
+    """ck_phy's period in ps for each grade and mode, read from the project's grade table. Shift
+    runs ck_phy at the shift period at both grades."""
+    result = subprocess.run(["tclsh"], input=PERIOD_SCRIPT % GRADE_TABLE, capture_output=True, text=True,
+                            timeout=60)
+    if result.returncode != 0 or result.stderr.strip():
+        raise ParseError(f"{GRADE_TABLE}: {result.stderr.strip() or f'tclsh ended with status {result.returncode}'}")
+    periods = {}
+    for line in result.stdout.splitlines():
+        grade, func, shift = line.split()
+        periods[grade] = {"func": float(func), "shift": float(shift)}
+    if set(periods) != set(GRADES):
+        raise ParseError(f"{GRADE_TABLE} gives the grades {' '.join(periods)}, and the hand-off has {' '.join(GRADES)}")
+    return periods
 
 
 # NETLIST PORTS
@@ -165,12 +199,21 @@ def check_pins(folder, level, findings):
 
 
 # SDC CHECK
-def read_sdc(folder, out, mode, corner, timeout):
-    sdc = folder / "trn_top" / f"trn_top_{mode}_{corner}.sdc"
-    log = out / f"sdc_{mode}_{corner}.log"
+def read_sdc(folder, out, grade, mode, corner, periods, timeout):
+    sdc = folder / "trn_top" / sdc_name(grade, mode, corner)
+    log = out / f"sdc_{grade}_{mode}_{corner}.log"
+    text = sdc.read_text()
     findings = [f"{sdc.name} line {number} needs the sign-off tool: {line.strip()}"
-                for number, line in enumerate(sdc.read_text().splitlines(), 1)
+                for number, line in enumerate(text.splitlines(), 1)
                 if not line.lstrip().startswith("#") and SIGNOFF_ONLY.search(line)]
+
+    # The shift files of both grades run ck_phy at the same period, so the generator's header must
+    # also name the project's mode file of the file's own grade.
+    source = f"flow/sdc/{GRADES[grade]}_{mode}.sdc"
+    header = " ".join(line.lstrip("# ") for line in text.split("\n\n")[0].splitlines())
+    if not re.search(rf"(?<![\w/]){re.escape(source)}(?![\w.])", header):
+        findings.append(f"{sdc.name}: its header does not name {source} as its source")
+
     environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_SDC=str(sdc),
                        HANDOFF_NETLIST=str(folder / "trn_top" / "trn_top.v"),
                        HANDOFF_LANE_LIB=str(folder / "trn_lane" / f"trn_lane_{corner}.lib"))
@@ -180,10 +223,11 @@ def read_sdc(folder, out, mode, corner, timeout):
                                     stdout=output, stderr=subprocess.STDOUT, env=environment,
                                     timeout=timeout).returncode
     except subprocess.TimeoutExpired:
-        return findings + [f"{sdc.name}: sta did not finish in {timeout} s"], []
+        return findings + [f"{sdc.name}: sta did not finish in {timeout} s"], [], None
     inside = False
     ended = False
     clocks = []
+    period = None
     for line in log.read_text().splitlines():
         if line.startswith("HANDOFF SDC BEGIN"):
             inside = True
@@ -191,17 +235,26 @@ def read_sdc(folder, out, mode, corner, timeout):
             inside, ended = False, True
         elif line.startswith("HANDOFF SDC CLOCKS"):
             clocks = line.split()[3:]
+        elif line.startswith("HANDOFF SDC PERIOD"):
+            period = float(line.split()[3])
         elif inside and (line.startswith(("Warning", "Error")) or UNMATCHED.search(line)):
             findings.append(f"{sdc.name}: {line.strip()}")
         elif line.startswith("Error"):
             findings.append(f"{sdc.name} session: {line.strip()}")
+    expected = periods[grade][mode] if periods else None
     if status != 0:
         findings.append(f"{sdc.name}: sta ended with status {status}, see {log}")
     elif not ended:
         findings.append(f"{sdc.name}: the session ended before the constraints were read, see {log}")
     elif not clocks:
         findings.append(f"{sdc.name}: defines no clock")
-    return findings, clocks
+    elif period is None:
+        findings.append(f"{sdc.name}: defines no clock ck_phy")
+    elif expected is None:
+        findings.append(f"{sdc.name}: ck_phy's period is not compared, the grade table could not be read")
+    elif abs(period - expected) > 0.01:
+        findings.append(f"{sdc.name}: ck_phy period {period:g} ps, and {mode} at {grade} takes {expected:g} ps")
+    return findings, clocks, period
 
 
 def main():
@@ -237,20 +290,26 @@ def main():
         if not findings:
             results.append(f"PASS {level} pins: the LEF and the three Liberty views match the {count} netlist ports")
 
+    # GRADES
+    try:
+        periods = phy_periods()
+    except (ParseError, OSError, ValueError, subprocess.TimeoutExpired) as error:
+        periods = None
+        results.append(f"FAIL grades: the grade table could not be read: {error}")
+
     # CONSTRAINTS
-    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
-    readable = [(mode, corner) for mode, corner in runs
-                if f"trn_top/trn_top_{mode}_{corner}.sdc" not in missing and not any(
+    runs = [(grade, mode, corner) for grade in GRADES for mode in MODES for corner in CORNERS]
+    readable = [(grade, mode, corner) for grade, mode, corner in runs
+                if f"trn_top/{sdc_name(grade, mode, corner)}" not in missing and not any(
                     name in missing for name in ("trn_top/trn_top.v", f"trn_lane/trn_lane_{corner}.lib"))]
-    results += [f"FAIL trn_top_{mode}_{corner}.sdc: not read, an input is missing"
-                for mode, corner in runs if (mode, corner) not in readable]
+    results += [f"FAIL {sdc_name(*run)}: not read, an input is missing" for run in runs if run not in readable]
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        outcomes = list(pool.map(lambda run: read_sdc(folder, out, *run, arguments.timeout), readable))
-    for (mode, corner), (findings, clocks) in zip(readable, outcomes):
+        outcomes = list(pool.map(lambda run: read_sdc(folder, out, *run, periods, arguments.timeout), readable))
+    for run, (findings, clocks, period) in zip(readable, outcomes):
         results += [f"FAIL constraints: {finding}" for finding in findings]
         if not findings:
-            results.append(f"PASS constraints: trn_top_{mode}_{corner}.sdc reads on its own with no warning"
-                           f" and makes the clocks {' '.join(clocks)}")
+            results.append(f"PASS constraints: {sdc_name(*run)} reads on its own with no warning, makes the"
+                           f" clocks {' '.join(clocks)} and runs ck_phy at {period:g} ps")
 
     verdict = "FAIL" if any(line.startswith("FAIL") for line in results) else "PASS"
     summary = "\n".join([f"Hand-off check of {folder}"] + results + [verdict]) + "\n"

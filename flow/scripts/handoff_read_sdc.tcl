@@ -20,10 +20,15 @@ link_design -no_black_boxes trn_top
 # CONSTRAINTS
 # The markers bound the lines that the check reads. Every warning or error between them is a
 # finding, and a missing end marker fails the file. The clocks that the file made are listed after
-# it, so that a file which defines none fails too.
+# it, so that a file which defines none fails too. ck_phy's period follows, because in func it
+# tells the grades apart.
 puts "HANDOFF SDC BEGIN $::env(HANDOFF_SDC)"
 if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
   puts "Error: $message"
 }
 puts "HANDOFF SDC END"
 puts "HANDOFF SDC CLOCKS [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+set phy_clock [get_clocks -quiet ck_phy]
+if {[llength $phy_clock]} {
+  puts "HANDOFF SDC PERIOD [get_property $phy_clock period]"
+}
