@@ -71,7 +71,8 @@ test:
 # lane's build, the lane's two sign-offs beside the top's build, and the top's two side by side.
 # Every part runs, and the target fails when any did. Thread counts are pinned: the lane's flow
 # takes 4 and the top's 8, each lane sign-off 3 and each top sign-off 7, so that no step asks for
-# more than 14 threads.
+# more than 14 threads. The own checks share five jobs: flat sessions of one thread each and the
+# simulations.
 SIGNOFF_LANE_JOBS = 3
 SIGNOFF_TOP_JOBS = 7
 
@@ -81,7 +82,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -k -j3 --output-sync=target signoff-lane signoff-lane-36g signoff-build || status=1; \
 	$(MAKE) -k -j2 --output-sync=target signoff-top signoff-top-36g || status=1; \
-	$(MAKE) -k -j2 --output-sync=target timing-checks sim-checks || status=1; \
+	$(MAKE) -k -j5 --output-sync=target timing-checks sim-checks || status=1; \
 	$(MAKE) -k handoff-all || status=1; \
 	exit $$status
 

@@ -143,3 +143,69 @@ registers and its divided-clock registers and a long buffer chain add up, and on
 nets. So the first fix is physical: the flow closes at 36 Gbps, and its clock stage, timing repair
 and routing repair see these paths with propagated clocks and the tighter bounds. No RTL retiming
 is planned.
+
+First full pass at 36 Gbps
+--------------------------
+
+Both levels were built to GDS with the flow closing at 36 Gbps, and each level was signed off at
+both grades on the same databases (``make signoff`` at 83558e9 in the working checkout, whose
+lane and top synthesis had been built earlier the same day from the same files). The lane took
+44 minutes from synthesis to GDS on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Lane, sign-off
+     - trn_lane (32 Gbps)
+     - trn_lane_36g
+     - Release 1.0 lane
+   * - Verdict
+     - SIGNOFF PASS, 26 checks
+     - SIGNOFF PASS, 26 checks
+     - SIGNOFF PASS, 26 checks
+   * - Setup WNS func SS / TT / FF (ps)
+     - +155.9 / +222.2 / +257.1
+     - +115.0 / +181.2 / +216.1
+     - +147.5 / +216.9 / +253.6
+   * - Hold func SS / TT / FF (ps)
+     - +19.3 / +13.1 / +7.0
+     - +19.3 / +13.1 / +7.0
+     - +17.6 / +11.5 / +4.8
+   * - Power (workload), IR drop
+     - 5.647 mW, 0.432%
+     - 6.375 mW (+12.9%), 0.488%
+     - 5.515 mW, 0.40%
+   * - Utilization, clock slew at TT, port skew
+     - 54.9%, 20.7 ps, 12.2 ps
+     - 54.9%, 20.7 ps, 12.2 ps
+     - 54.5%, 18.9 ps
+
+At the top, every stage met its own targets up to detailed route (after the first global route
+at SS: ck_phy +63.0, ck_half +105.4, ck_quarter +7.2 ps). The final check of the routed top
+(``6_1_finish``) then failed on three counts:
+
+- setup at SS in the flow's constraints: -17.5 ps on one endpoint, ``scan_in[34]`` to the scan
+  input of ``u_reg_port.core_rdata[2]``. Its path is the port's input buffer and seven hold
+  buffers that shift-mode hold repair put in. Test inputs have half of ck_phy, 417 ps at
+  36 Gbps against 471 ps at 32 Gbps.
+- hold at FF: -1.1 ps on one scan input of the contour search.
+- clock pin slew at TT: 77.0 ps on one ck_quarter leaf of the contour search.
+
+The ECO rounds repaired only hold and clock slew, so the setup miss would have stopped the flow.
+We gave the ECO a setup plan: on the stage's extraction, each endpoint that fails setup has the
+logic cells of its worst path swapped to SLVT one at a time from the start of the path until its
+slack reaches +10 ps, and the routing session makes the swaps, which keep footprint and pins. We
+swapped cells one at a time because each swap also takes hold from the path. Swapping all eight
+cells of this path moved setup at SS from -17.5 to +67.0 ps, but hold at FF in the flow's
+constraints went from +13.1 to -9.0 ps. Swapping the first three cells of the path, all hold
+buffers, was enough (+15.5 ps on the extraction of ``6_1_finish``).
+
+The first routing session of the first round stopped on a fault in that new code (a variable
+name). The build went on from the same make run once the fault was fixed, so the first round's
+plan and routing ran again with the scripts as committed. The first round then swapped three
+cells, put in three hold buffers and split two clock leaves, and 37 nets were routed again.
+Its final check passed setup (ck_quarter +11.0 ps at SS) and clock slew (46.6 ps). It failed
+hold at FF on three endpoints of the contour search's ring registers (-3.0 ps), because one
+clock leaf split had moved their arrival, as in release 1.0. The second round put in 11 hold
+buffers and routed 22 nets again.

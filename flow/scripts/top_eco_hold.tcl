@@ -16,6 +16,50 @@ source flow/scripts/eco_procs.tcl
 remove_fillers
 read_tree_constraints [list read_spef $::env(ECO_SPEF)]
 
+# SETUP
+# An endpoint that fails setup on the extraction has logic cells of its worst path swapped to SLVT,
+# one at a time from its start, until its slack reaches ECO_SETUP_TARGET. A swap keeps footprint
+# and pins, so the extraction still holds and only the cells' own nets are routed again. Each swap
+# also takes hold from the path, which is why no more cells are swapped than the shortfall needs:
+# on the 36 Gbps build a scan input's path took 84 ps of setup and lost 22 ps of hold at FF with all
+# eight cells swapped. Registers, clock gates and macros keep their masters, and the routing session
+# makes the swaps.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 10}]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_swaps [dict create]
+set setup_ends [lmap path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max 0] {get_property $path endpoint}]
+
+proc setup_slack {pin} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+}
+
+foreach end $setup_ends {
+  set path [lindex [find_timing_paths -path_delay max -to $end] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+      lappend cells [get_full_name $cell] ${stem}SL
+    }
+  }
+  foreach {name master_name} $cells {
+    if {[setup_slack $end] >= $setup_target} {
+      break
+    }
+    [$block findInst $name] swapMaster [$db findMaster $master_name]
+    dict set setup_swaps $name $master_name
+  }
+  puts [format "ECO setup, %s: %.1f ps after the swaps" [get_full_name $end] [setup_slack $end]]
+}
+puts "ECO setup, $::top_mode at $corner: [llength $setup_ends] endpoints, [dict size $setup_swaps] cells to swap to SLVT"
+
 proc hold_slack {pin} {
   set worst ""
   foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
@@ -106,6 +150,9 @@ close $report
 set plan [open $::env(ECO_PLAN) w]
 dict for {name entry} $targets {
   puts $plan "$name\t[dict get $entry added]"
+}
+dict for {name master} $setup_swaps {
+  puts $plan "setup\t$name\t$master"
 }
 close $plan
 puts [format "ECO hold, %s at %s: %d buffers planned, %d endpoints short of their target" $::top_mode $corner \

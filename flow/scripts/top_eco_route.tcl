@@ -1,7 +1,8 @@
 # ECO ROUTING SESSION
 # In the flow's constraints at the slow corner, on the routed top. Inside one incremental global
 # route it repairs slew and capacitance with margin, splits the clock leaves that the clock plan
-# session named, puts in the hold buffers that the plan sessions counted (ECO_PLANS), legalizes only the added and resized cells, and takes out the wires of every
+# session named, puts in the hold buffers that the plan sessions counted (ECO_PLANS), swaps the
+# cells of failing setup paths to SLVT, legalizes only the added and resized cells, and takes out the wires of every
 # net whose terminals changed or that reaches a changed cell. The global router then routes those
 # nets and the new ones, and the detailed route stage routes them with the rest in place. Wires are
 # estimated from placement here, so slew gets 30% of margin, since extraction read up to 18% over.
@@ -27,11 +28,16 @@ repair_design -slew_margin 30 -cap_margin 20
 # with 'clock' names a clock net and the pins that a copy of its driver takes.
 set counts [dict create]
 set clock_plans {}
+set setup_swaps [dict create]
 set plan [open $::env(ECO_PLANS) r]
 while {[gets $plan line] >= 0} {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "clock"} {
     lappend clock_plans [lrange $fields 1 2]
+    continue
+  }
+  if {[lindex $fields 0] eq "setup"} {
+    dict set setup_swaps [lindex $fields 1] [lindex $fields 2]
     continue
   }
   lassign $fields name buffers
@@ -86,6 +92,19 @@ dict for {name buffers} $counts {
   }
 }
 puts "ECO: $count hold buffers put in at [dict size $counts] pins"
+
+# SETUP
+# The cells of setup paths that a plan session named take the SLVT master of the same footprint.
+set db [ord::get_db]
+dict for {name master_name} $setup_swaps {
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO plan swaps $name to $master_name, which the design or library does not have"
+  }
+  $inst swapMaster $master
+}
+puts "ECO: [dict size $setup_swaps] cells swapped to SLVT for setup"
 
 eco_legalize $masters_before
 global_connect
