@@ -209,3 +209,52 @@ Its final check passed setup (ck_quarter +11.0 ps at SS) and clock slew (46.6 ps
 hold at FF on three endpoints of the contour search's ring registers (-3.0 ps), because one
 clock leaf split had moved their arrival, as in release 1.0. The second round put in 11 hold
 buffers and routed 22 nets again.
+
+The second round's final check failed on one endpoint: the same scan-input path read -12.0 ps at
+SS, since the round's hold buffers and rerouting had taken back what the swaps gave. The flow
+has no third round, so ``make signoff`` stopped at the top's final check. We took the second
+round's database (``6_9_eco2_finish``) as the best routed one, copied it to ``final`` by hand,
+and ran the GDS, both top sign-offs side by side (7 jobs each), the simulations and the timing
+checks by hand on it. The hand-off, pin-order check and crossing report were not run on this
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Top, sign-off
+     - trn_top (32 Gbps)
+     - trn_top_36g
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed (the two 'tool:' rows)
+     - SIGNOFF FAIL, 27 passed (setup at SS, and the two 'tool:' rows)
+   * - Setup func SS / TT / FF (ps)
+     - +28.9 / +152.1 / +223.3
+     - -12.0 / +111.1 / +182.3
+   * - Hold func SS / TT / FF (ps)
+     - +20.0 / +12.1 / +5.4
+     - +20.0 / +12.1 / +5.4
+   * - Power, IR drop
+     - 68.9 mW, 1.21%
+     - 76.1 mW (+10.4%), 1.31%
+   * - Clock slew at TT, port registers from their mean
+     - 46.6 ps, 29.6 ps
+     - 46.6 ps, 29.6 ps
+
+The sign-off's line for the miss reads "-0.012042 ns (at least 0), scan_in[34] to
+u_reg_port.core_rdata[2]$_SDFFE_PN0P_/SI; 1 of 15697 endpoints miss". The project's own checks
+on this layout:
+
+- flat timing at 32 Gbps: all four runs pass (func SS setup +37.9 ps, hold +19.2 ps; FF hold
+  +5.4 ps).
+- flat timing at 36 Gbps: func SS fails with -3.1 ps on two scan-input endpoints (worst
+  ``scan_in[9]`` into a lane's map transfer); func FF passes (+125.0 ps, hold +5.4 ps).
+- clock arrivals at crossing flops, insertion and skew, Vt mix (SLVT 15.1% of the block), lane
+  utilization and channels, scan shift through every chain, the four-state reset and the divider
+  phase: all pass.
+
+What is left at 36 Gbps is one class, scan inputs into scan flops in func mode. Their budget is
+half of ck_phy at either grade, and shift-mode hold repair pads the same paths. The reset
+distribution, which release 1.1 missed by 73 ps, keeps +139.9 ps in flat timing. The next
+attempts aim at that class at its cause: the balance between the hold padding, which shift needs,
+and the func-mode budget of the test inputs.

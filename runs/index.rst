@@ -325,3 +325,21 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - seven cells added, 19 nets routed again; flat hold SS +7.2 / +7.9; skew 91.7 / 72.0 ps; 4 h 47 min 39 s on a machine of the slower kind (run record ECO 1)
+   * - First placement at 36 Gbps, both levels (release 2.0)
+     - 3a265e0
+     - lane and top placed, path classes read (run record 36 Gbps grade)
+     - lane worst +220.0 (scan), top worst +114.0 (scan); no class fails
+     - 0
+     - 
+     - 
+     - 
+     - lane 12,034 cells, top 25,433 cells
+   * - First full pass at 36 Gbps (release 2.0, not a clean checkout; top promoted by hand)
+     - 83558e9
+     - trn_lane and trn_lane_36g SIGNOFF PASS (26 each); trn_top SIGNOFF OPEN (28 passed, the two 'tool:' rows); trn_top_36g SIGNOFF FAIL (27 passed; setup SS on one scan input); own checks pass but flat timing at 36 Gbps
+     - 36 Gbps: lane SS +115.0; top func SS -12.0, TT +111.1, FF +182.3. 32 Gbps: lane +155.9, top +28.9
+     - -12.0 (36 Gbps top)
+     - +5.4
+     - 0
+     - 0 (drc)
+     - 90,881 um2; power 76.1 / 68.9 mW; IR 1.31% / 1.21%; clock slew 46.6 ps; SLVT 15.1%
