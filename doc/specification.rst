@@ -1167,6 +1167,16 @@ The minimum input delay of phy_rx_data is 60 ps, which leaves 50 ps of hold marg
 the next state of ctl_slot_valid, and that path has the same 886 ps (784 ps). The scan ports are
 timed in shift mode with 5 ns (half the period) outside the block at both grades.
 
+In func the test ports keep half of ck_phy outside the block (471 ps, 417 ps at 36 Gbps) and their
+hold check at the launch edge, and the scan inputs get a setup bound of two periods of their clock.
+Func holds scan_en at 0, so every scan flop takes D and none captures SI; the scan inputs' paths
+are timed in full in shift. The flat timing check proves the claim in each func session: every
+endpoint in the fanout of scan_in* must be the SI pin of a flop whose SE is held at 0, on all 36
+chains, and the check fails on a run with scan_en freed. Without the bound, the hold buffers that
+func needs at FF on these paths (the capture flop's clock arrives after the ports' reference at FF
+and before it at SS) leave too little of a single period at SS: the first full pass at 36 Gbps
+missed it by 12.0 ps on scan_in[34] (run record 36 Gbps grade).
+
 The lane's PHY ports carry the top's budgets, since the top's PHY ports sit on them. The lane's
 top-edge ports are registered on both sides, and the lane's constraints give half of the port's
 clock period to the outside (471 ps on ck_phy, 941 ps on ck_half, 1,882 ps on ck_quarter, and

@@ -138,7 +138,8 @@ flat-inputs:
 # BAD INPUTS
 # Each check must fail on a bad input and name the fault. One functional session at SS, at the
 # arrival grade, reads a lane with a delay chain on its ck_half tree, an SDC with a tightened ck_phy
-# budget, and top parasitics without the net of sweep_start[0], which joins a top driver to lane 0's
+# budget and scan_en freed (so the proof behind the scan inputs' func multicycle fails), and top
+# parasitics without the net of sweep_start[0], which joins a top driver to lane 0's
 # pin. A configuration bit would not serve, because its port net ends at the broadcast tree's root
 # buffer inside the top, and dropping it leaves its driver with no parasitics rather than part of
 # them. The layout checks read a lane swapped to SLVT and filled to 60%, and a top with a widened
@@ -172,6 +173,7 @@ timing-checks-bad:
 	  LAYOUT_TOP_DB=$(BAD_DIR)/databases/trn_top.odb vt-mix lane-area
 	$(call expect_failure,flat_timing_$(ARRIVAL_GRADE),func_SS: setup slack)
 	$(call expect_failure,flat_timing_$(ARRIVAL_GRADE),func_SS: 1 drivers with parasitics that miss some of their loads)
+	$(call expect_failure,flat_timing_$(ARRIVAL_GRADE),func_SS: scan inputs not held off in func)
 	$(call expect_failure,clock_arrivals,lane ck_phy -> ck_half: )
 	$(call expect_failure,clock_insertion,ck_half skew across the hierarchy)
 	$(call expect_failure,vt_mix,trn_lane: SLVT)

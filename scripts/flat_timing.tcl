@@ -193,6 +193,47 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_findings [string trim [sta::redirect_string_end]]
 
+# SCAN INPUTS IN FUNC
+# The constraints give the scan inputs a setup bound of two clock periods in func, because func
+# holds scan_en at 0 and no scan flop then captures SI. This is the proof of that claim on the flat
+# netlist: every endpoint in the fanout of scan_in* must be the SI pin of a flop whose SE is at a
+# constant 0, and each of the 36 chains must have one. Shift times these paths in full.
+set scan_findings {}
+set scan_endpoints 0
+if {$mode eq "func"} {
+  set scan_ports [get_ports scan_in*]
+  if {[llength $scan_ports] != 36} {
+    lappend scan_findings "[llength $scan_ports] scan_in ports, not 36"
+  }
+  foreach port $scan_ports {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+    if {![llength $ends]} {
+      lappend scan_findings "[get_full_name $port] reaches no endpoint"
+    }
+    foreach end $ends {
+      incr scan_endpoints
+      set name [get_full_name $end]
+      if {[get_property $end is_port]} {
+        lappend scan_findings "[get_full_name $port] reaches port $name"
+        continue
+      }
+      if {[get_property $end lib_pin_name] ne "SI"} {
+        lappend scan_findings "[get_full_name $port] reaches $name, not an SI pin"
+        continue
+      }
+      set enable {}
+      foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          set enable $pin
+        }
+      }
+      if {![llength $enable] || [sta::pin_sim_logic_value $enable] ne "0"} {
+        lappend scan_findings "[get_full_name $port] reaches $name, whose SE is not held at 0"
+      }
+    }
+  }
+}
+
 # REPORTS
 set report $out_dir/timing.rpt
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
@@ -205,6 +246,12 @@ set file [open $report a]
 puts $file "\nPulse width violations: $pulse_violations\n$pulse_report"
 puts $file "\ncheck_setup\n$setup_findings"
 puts $file "\nDrivers without parasitics\n$annotation"
+if {$mode eq "func"} {
+  puts $file "\nScan inputs in func: $scan_endpoints endpoints, [llength $scan_findings] findings"
+  foreach finding $scan_findings {
+    puts $file "  $finding"
+  }
+}
 close $file
 
 # RESULT
@@ -241,11 +288,18 @@ if {[llength $partial_unexplained]} {
   lappend failures "[llength $partial_unexplained] drivers with parasitics that miss some of their loads, first [lindex $partial_unexplained 0]"
 }
 
+if {[llength $scan_findings]} {
+  lappend failures "scan inputs not held off in func: [llength $scan_findings] findings, first [lindex $scan_findings 0]"
+}
+
 set lines [list "$mode at $corner, grade $grade"]
 lappend lines [format "  setup  WNS %9s ps  TNS %12s ps  %6d violating endpoints" $setup_wns $setup_tns $setup_violations]
 lappend lines [format "  hold   WNS %9s ps  TNS %12s ps  %6d violating endpoints" $hold_wns $hold_tns $hold_violations]
 lappend lines "  pulse width violations: $pulse_violations"
 lappend lines "  top ports on a lane pin and a lane buffer, with no top wire and so no top parasitics: $port_on_pin"
+if {$mode eq "func"} {
+  lappend lines "  scan input endpoints: $scan_endpoints, of which not an SI pin with SE held at 0: [llength $scan_findings]"
+}
 lappend lines "  worst setup path per clock (capture clock, slack, start, launch clock, end):"
 lappend lines {*}[worst_paths max]
 lappend lines "  worst hold path per clock:"

@@ -196,6 +196,14 @@ set_input_delay {*}$at_phy -max $phy_half_period $test_inputs
 set_input_delay {*}$at_phy -min 0 $test_inputs
 set_output_delay {*}$at_phy -max $phy_half_period $test_outputs
 set_output_delay {*}$at_phy -min 0 $test_outputs
+if {$flat_mode eq "func"} {
+  # Func holds scan_en at 0, so no scan flop captures SI: the scan inputs keep their hold check at
+  # the launch edge and a setup bound of two periods of their clock, as in the top's constraints.
+  # The flat timing script proves that every endpoint of scan_in* is an SI pin with SE at 0.
+  set scan_inputs [get_ports scan_in*]
+  set_multicycle_path 2 -setup -start -from $scan_inputs
+  set_multicycle_path 1 -hold -start -from $scan_inputs
+}
 
 # LANE INTERFACE
 # The lane pins get no multicycle paths here. Every path through them is timed between the real

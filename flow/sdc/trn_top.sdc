@@ -216,6 +216,19 @@ if {$top_mode eq "flow_shift"} {
   set_input_delay {*}$at_phy -min [dict get {slow -100 fast 0 typical 0} $flow_corner] [get_ports {scan_in[35]}]
 }
 
+if {$top_mode in {func flow}} {
+  # A scan input reaches only the SI pins of the first flops of its chain, and the functional mode
+  # holds scan_en at 0, so every scan flop takes D and no SI value is captured: these paths are
+  # timed for shift, in the shift mode. In func they keep their hold check at the launch edge and a
+  # setup bound of two periods of their clock, so that hold padding, which func needs at the fast
+  # corner, cannot break a setup check that func never uses. The flat timing check proves the claim
+  # on the flat netlist in func (every endpoint of scan_in* an SI pin with SE at 0). The flow's
+  # sessions without a shift mode take the same bound; its flow_shift sessions time shift.
+  set scan_inputs [get_ports scan_in*]
+  set_multicycle_path 2 -setup -start -from $scan_inputs
+  set_multicycle_path 1 -hold -start -from $scan_inputs
+}
+
 if {$top_mode eq "flow"} {
   # test_mode and scan_en change only in test mode, between shifts of the 10-ns scan clock, and
   # shift times them at that clock. The flow leaves them free at ck_phy, so it gives their paths
