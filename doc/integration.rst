@@ -328,7 +328,10 @@ the 36 Gbps figure second.
 - In shift the PHY, controller and register ports keep the delays of their grade against ck_phy
   at 10 ns. The sign-off configurations give the test and scan ports half of ck_phy, and the shift
   constraints give the scan ports 5 ns, half of the 10-ns scan clock. In func, scan bit 35
-  belongs to the register port's chain and is timed on ck_reg.
+  belongs to the register port's chain and is timed on ck_reg. Func holds scan_en at 0, so no
+  scan flop captures a scan input there: the func constraints keep the scan inputs' hold check and
+  bound their setup at two periods of their clock (specification, section Port budgets). The chip
+  should hold scan_en low and may leave scan_in static outside test mode.
 - The controller's ready and refresh pins also feed the next state of ctl_slot_valid, and that
   path has the same 886 ps (784 ps at 36 Gbps).
 - The register port's request and acknowledge cross between ck_reg and ck_quarter through two-flop

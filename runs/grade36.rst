@@ -258,3 +258,71 @@ half of ck_phy at either grade, and shift-mode hold repair pads the same paths. 
 distribution, which release 1.1 missed by 73 ps, keeps +139.9 ps in flat timing. The next
 attempts aim at that class at its cause: the balance between the hold padding, which shift needs,
 and the func-mode budget of the test inputs.
+
+Scan inputs in func
+-------------------
+
+The second attempt at the last class starts from the path as sign-off times it on the first full
+pass's layout (``6_9_eco2_finish``, read by OpenSTA with sign-off's parasitics and the 36 Gbps
+mode files, one mode and corner a session). ``scan_in[34]`` enters chain 34 at
+``u_reg_port.core_rdata[2]``, a ck_quarter flop, and its input delay counts from the mean ck_phy
+arrival. That reference and the capture flop's clock do not scale alike across corners: the
+ck_phy root reaches its flops through twelve small delay buffers, the ck_quarter leaf through
+large buffers and long wires, and the clock wires have the same resistance at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Clock arrival (ps)
+     - SS
+     - FF
+   * - ck_phy reference flop (mean ck_phy arrival)
+     - 469
+     - 225
+   * - ck_quarter capture flop, u_reg_port.core_rdata[2]
+     - 402
+     - 301
+
+Func hold at FF therefore wants the data path longer than 76 ps plus 10 ps of uncertainty and
+6 ps of hold time, while func setup at SS leaves it 236 ps of one ck_phy period (833 ps less the
+417-ps budget, the 67-ps earlier capture, 100 ps of ck_quarter uncertainty and the setup time).
+Buffers are about 2.3 times slower at SS than at FF, so the window between the two is about
+16 ps wide. The binding hold check is func's, not shift's, as the first full pass assumed: with
+its input buffer and nine hold buffers the path reads hold +16.0 ps in func at FF and +34.5 ps in shift at FF, and setup
+-12.0 ps in func at SS.
+
+Func holds scan_en at 0, so every scan flop takes D, and a scan input's value is never captured
+there; shift times the same paths in full at 10 ns. The constraints now give the scan inputs in
+func a setup bound of two periods of their clock and keep their hold check at the launch edge.
+The flat timing check proves the claim in each func session on the flat netlist: every endpoint
+in the fanout of ``scan_in*`` is the SI pin of a flop whose SE is held at 0. It finds one on each
+of the 36 chains, and its bad run, with scan_en freed, fails on all 36.
+
+Read on the same layout (commit 4e6ddc4; the layout itself unchanged):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Single period
+     - Two-period bound
+   * - trn_top_36g sign-off timing, setup func SS
+     - -12.0 ps (1 endpoint)
+     - +100.3 ps
+   * - trn_top_36g sign-off timing, hold FF
+     - +5.4 ps
+     - +5.4 ps
+   * - Flat timing at 36 Gbps, func SS setup
+     - -3.1 ps (2 endpoints)
+     - +100.3 ps
+   * - Flat timing at 32 Gbps, func SS setup
+     - +37.9 ps
+     - +181.2 ps
+
+The sign-off run was ``signoff run signoff/trn_top_36g.toml --only timing``: its exceptions, sdc
+and constrained checks pass with the two new exceptions (10 multicycles), and its slack check
+failed only on the pending row of the old miss, which is removed. The worst func path at SS is
+now the top's reset distribution into ``u_reg_file.window[0]`` (+100.3 ps). The build from a
+clean checkout that follows runs the flow with these constraints.
