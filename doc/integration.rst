@@ -181,7 +181,9 @@ section Budgets at 36 Gbps). The chip uses the hand-off constraints of the grade
 The table holds the figures that differ between the grades. Release 1.1 is the same outline at
 32 Gbps only. Its top figures come from ECO 1's sign-off in make signoff at c7c2594 (run record
 ECO 1), and its lane figures from the lane's sign-off at d8878cb, since release 1.1 kept release
-1.0's lane.
+1.0's lane. Release 2.0's figures come from the sign-offs of trn_top and trn_lane (32 Gbps) and
+trn_top_36g and trn_lane_36g (36 Gbps) in make signoff from a clean clone of 4e6ddc4 (run record
+36 Gbps grade, section Release run).
 
 .. list-table::
    :header-rows: 1
@@ -193,32 +195,32 @@ ECO 1), and its lane figures from the lane's sign-off at d8878cb, since release 
      - Release 2.0, 36 Gbps
    * - Top sign-off
      - SIGNOFF OPEN on the two 'tool:' rows
-     - not run yet
-     - not run yet
+     - SIGNOFF OPEN on the two 'tool:' rows
+     - SIGNOFF OPEN on the two 'tool:' rows
    * - Top setup WNS, func SS
      - +27.7 ps
-     - not measured yet
-     - not measured yet
+     - +142.0 ps
+     - +47.1 ps
    * - Top worst hold, func FF
      - +5.2 ps
-     - not measured yet
-     - not measured yet
+     - +5.1 ps
+     - +5.1 ps
    * - Lane setup WNS, func SS
      - +147.5 ps
-     - not measured yet
-     - not measured yet
+     - +155.9 ps
+     - +115.0 ps
    * - Power of the block in the workload
      - 67.9 mW
-     - not measured yet
-     - not measured yet
+     - 68.9 mW
+     - 76.0 mW
    * - Top IR drop, VDD / VSS
      - 1.21% / 1.09%
-     - not measured yet
-     - not measured yet
+     - 1.21% / 1.09%
+     - 1.31% / 1.17%
    * - Lane IR drop, VDD / VSS
      - 0.33% / 0.40%
-     - not measured yet
-     - not measured yet
+     - 0.37% / 0.43%
+     - 0.41% / 0.49%
 
 
 Start-up and resets
@@ -421,8 +423,8 @@ and M9 straps, and the chip connects to the M9 straps.
 - The static IR-drop limit is 3% of the supply per rail inside the block, shared as 1.5% for a
   lane and 1.5% for the top, because the drops of the two levels add. The limit is the same at
   both grades, and the measured drops are listed under Speed grades. At 36 Gbps the block's power
-  is expected to rise by about 13% with the clock, which would take the top from 1.21% to about
-  1.37%. That is an estimate until the 36 Gbps IR check has run.
+  rose by 10.4% with the clock (76.0 against 68.9 mW), which took the top's drop from 1.21% to
+  1.31%, under the 1.37% that the plan expected.
 - The budget starts at the block's M9 straps, and the chip's own drop up to them is not part of
   it.
 - Timing uses each corner's libraries at their own supply (0.63 V at SS) with 5% early and late
@@ -457,9 +459,9 @@ the SRAMs.
      - 0.3 mW
      - Taken for the IR-drop analysis
    * - Power of the block in the workload at TT, 32 Gbps
-     - 67.2 mW
-     - Sign-off's power check in the previous layout, with each lane at the 5.42 mW of its own
-       run (run record Top sign-off and ECO)
+     - 68.9 mW
+     - trn_top's power check in make signoff from a clean clone of 4e6ddc4, with each lane at the
+       5.647 mW of trn_lane (run record 36 Gbps grade, section Release run)
    * - Power of the block in the workload at TT, 36 Gbps
-     - not measured yet
-     - Expected about 13% above the 32 Gbps figure
+     - 76.0 mW
+     - trn_top_36g's power check in the same run, with each lane at the 6.375 mW of trn_lane_36g

@@ -326,3 +326,95 @@ and constrained checks pass with the two new exceptions (10 multicycles), and it
 failed only on the pending row of the old miss, which is removed. The worst func path at SS is
 now the top's reset distribution into ``u_reg_file.window[0]`` (+100.3 ps). The build from a
 clean checkout that follows runs the flow with these constraints.
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of 4e6ddc4 with an empty build folder, on a 15-core
+machine of the slower kind, exit status 0, 3 h 44 min 29 s (04:54 to 08:39 UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Step
+     - Time
+   * - Lane from the RTL to GDS (4 threads), the top's synthesis beside it
+     - 42 min
+   * - Top from its floorplan to GDS (8 threads), one ECO round; the two lane sign-offs beside it
+     - 1 h 41 min
+   * - Both top sign-offs side by side (7 jobs each)
+     - 61 min
+   * - Own checks (flat timing at both grades, arrivals, insertion, Vt mix, lane area, scan
+       shift, four-state reset, divider phase) and the hand-off with its read-back check, pin
+       order check and crossing report
+     - 20 min
+
+The first routing of the top missed the flow's final check on hold alone: -1.9 ps at FF on four
+SRAM write-data pins of map 0. Setup in the flow's constraints read +47.1 ps at SS, so the ECO's
+setup plan found nothing to swap. The ECO round put in 78 hold buffers (every endpoint below its
+margin, at FF in func and shift) and gave two slow clock leaves a copy of their driver, and its
+result passed the final check (hold +4.1 ps at FF in shift, clock slew 46.1 ps in the flow's
+estimate), so no second round ran.
+
+The sign-off verdicts, as printed:
+
+::
+
+   SIGNOFF PASS trn_lane_36g: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS trn_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN trn_top_36g (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF OPEN trn_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, record
+
+The open items of both tops are the two 'tool:' rows, with the lines of release 1.x at both
+grades: "4032 of 34529 loaded nets have no or partial parasitics (unrouted or open?)" at SS, TT
+and FF, and "4032 ports meet logic with no buffer or pad between". Sign-off 1.6d gave them again
+on this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Top, sign-off
+     - trn_top (32 Gbps)
+     - trn_top_36g
+   * - Setup func SS / TT / FF (ps)
+     - +142.0 / +213.2 / +241.2
+     - +47.1 / +162.5 / +190.5
+   * - Setup shift SS (ps)
+     - +3,489.5
+     - +3,489.5
+   * - Hold func SS / TT / FF, shift FF (ps)
+     - +24.8 / +15.0 / +5.1, +4.1
+     - the same
+   * - Power, IR drop
+     - 68.9 mW, 1.21%
+     - 76.0 mW (+10.4%), 1.31%
+   * - Clock slew at TT, port registers from their mean
+     - 29.6 ps, 27.6 ps
+     - the same
+   * - Top's own cells placed, cell area
+     - 28,402 (sign-off's count 28,400), 4,136 um2
+     - the same layout
+
+The lanes gave the figures of the first full pass exactly (+155.9 and +115.0 ps at SS, power
+5.647 and 6.375 mW, IR drop 0.432% and 0.488%), since the lane's inputs did not change.
+
+The project's own checks, all PASS:
+
+- flat timing at 32 Gbps: func SS setup +142.0 ps, hold +19.3 ps; func FF hold +5.1 ps; shift FF
+  hold +4.1 ps. At 36 Gbps: func SS setup +47.1 ps, hold +14.0 ps; func FF +221.9 ps, hold
+  +5.1 ps; shift SS hold +14.5 ps, FF +4.1 ps. Each func session found the 36 scan-input endpoints
+  to be SI pins with SE held at 0.
+- clock arrivals at crossing flops: worst 98.0 ps at SS (command serializer, ck_half to the
+  ck_phy clock gate's enable) and 53.8 ps at FF (``runs/crossing_arrivals.rst``, written by this
+  run from a tree whose only change to 4e6ddc4 was ``runs/signoff.csv`` from the ``--record``
+  runs).
+- insertion and skew: latest arrival at SS 429.2 / 421.0 / 449.6 ps for ck_phy / ck_half /
+  ck_quarter; across the hierarchy ck_phy 50.9 / 45.2, ck_half 30.8 / 36.4, ck_quarter 73.9 /
+  61.0 ps at SS / FF.
+- Vt mix: SLVT 15.1% of 143,514 cells (lane 17.5%, top's own cells 5.5%); lane utilization
+  54.9%, channels 10.368 um; scan shift through all 36 chains of the whole block (each lane's four and the top's four); the
+  four-state reset; divider phase of all nine dividers.
+- hand-off: the read-back check passed on every view, the 32 Gbps and 36 Gbps func and shift SDC
+  at each corner included; the pin order matches the committed file.

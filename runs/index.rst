@@ -343,3 +343,21 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - 90,881 um2; power 76.1 / 68.9 mW; IR 1.31% / 1.21%; clock slew 46.6 ps; SLVT 15.1%
+   * - Scan inputs in func, read on the first full pass's layout (release 2.0)
+     - 4e6ddc4
+     - trn_top_36g timing only (run record 36 Gbps grade, section Scan inputs in func); flat timing at both grades
+     - 36 Gbps top func SS +100.3 (was -12.0); flat 36 Gbps func SS +100.3 (was -3.1)
+     - 0
+     - +5.4
+     - 
+     - 
+     - same layout as the first full pass
+   * - make signoff from a clean clone, one run (release 2.0)
+     - 4e6ddc4
+     - trn_lane and trn_lane_36g SIGNOFF PASS (26 each); trn_top and trn_top_36g SIGNOFF OPEN (28 passed each, the two 'tool:' rows); own checks and hand-off passed
+     - 36 Gbps: lane SS +115.0; top func SS +47.1, TT +162.5, FF +190.5. 32 Gbps: lane +155.9, top +142.0
+     - 0
+     - +4.1
+     - 0
+     - 0 (drc)
+     - 90,881 um2; one ECO round (78 hold buffers); power 76.0 / 68.9 mW; IR 1.31% / 1.21%; clock slew 29.6 ps; SLVT 15.1%; skew ck_quarter 73.9 / 61.0 ps; 3 h 44 min 29 s on a machine of the slower kind
