@@ -22,8 +22,10 @@ export LANE_ROW_PAIRS = 145
 export LANE_PLACE_DENSITY = 0.62
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is on it
-# because it has no scan twin.
-LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_BUILD) \
+# because it has no scan twin. ORFS runs with one make job: its synthesis rule names the netlist and
+# the SDC as two targets of one recipe, which a parallel make runs twice at once into the same
+# memory report.
+LANE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_BUILD) \
             FLOW_VARIANT=base NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
 LANE_OPENROAD = openroad -exit -no_init -threads $(LANE_THREADS)
 

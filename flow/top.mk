@@ -13,8 +13,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_PLACE_DENSITY = 0.60
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line, where DFFHQx4 joins
-# the list: it has no scan twin.
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_BUILD) \
+# the list: it has no scan twin. ORFS runs with one make job, as the lane's does.
+TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_BUILD) \
            FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth/trn_top.v LANE_VIEWS=$(TOP_LANE_VIEWS) \
                TOP_DONT_USE='$(TOP_DONT_USE)' TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
