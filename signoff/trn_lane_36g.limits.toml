@@ -32,3 +32,7 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "power_mw"
+max = 3.4

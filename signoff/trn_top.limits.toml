@@ -81,3 +81,7 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 91000
+
+[[goal]]
+figure = "power_mw"
+max = 46
