@@ -11,6 +11,7 @@ module trn_compare_count
   input  logic                             rx_valid,
   input  logic                             rx_last,
   output logic [EYES-1:0][ERROR_BITS-1:0]  error_count,   // zero outside the burst
+  output logic                             count_valid,   // error_count holds a burst cycle
   output logic                             count_last
 );
 
@@ -27,8 +28,14 @@ module trn_compare_count
   logic [RX_BITS-1:0] mismatch;
   logic [1:0]         stage_valid;
   logic [1:0]         stage_last;
+  logic               count_load;
 
   assign mismatch = rx_data ^ expected;
+
+  // Each stage loads only while it takes a burst cycle, so synthesis gates its clock. The error
+  // counts also load in the cycle after the burst, to return to zero, and are cleared by reset,
+  // because the gearbox reads them without a valid.
+  assign count_load = !rst_n || stage_valid[1] || count_valid;
 
   for (genvar eye = 0; eye < EYES; eye++) begin : g_eye
     logic [GROUPS-1:0][1:0]   group_count;
@@ -50,7 +57,9 @@ module trn_compare_count
       end
 
       always_ff @(posedge ck_phy) begin
-        group_count[group] <= {(errors[0] & errors[1]) | (errors[2] & (errors[0] | errors[1])), ^errors};
+        if (rx_valid) begin
+          group_count[group] <= {(errors[0] & errors[1]) | (errors[2] & (errors[0] | errors[1])), ^errors};
+        end
       end
     end
 
@@ -68,16 +77,20 @@ module trn_compare_count
     end
 
     always_ff @(posedge ck_phy) begin
-      low_count  <= low_next;
-      high_count <= high_next;
+      if (stage_valid[0]) begin
+        low_count  <= low_next;
+        high_count <= high_next;
+      end
     end
 
     // EYE COUNT
     always_ff @(posedge ck_phy) begin
-      if (stage_valid[1]) begin
-        error_count[eye] <= ERROR_BITS'(low_count) + ERROR_BITS'(high_count);
-      end else begin
-        error_count[eye] <= '0;
+      if (count_load) begin
+        if (rst_n && stage_valid[1]) begin
+          error_count[eye] <= ERROR_BITS'(low_count) + ERROR_BITS'(high_count);
+        end else begin
+          error_count[eye] <= '0;
+        end
       end
     end
   end
@@ -87,10 +100,12 @@ module trn_compare_count
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last  <= '0;
+      count_valid <= 1'b0;
       count_last  <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[0], rx_valid};
       stage_last  <= {stage_last[0], rx_last};
+      count_valid <= stage_valid[1];
       count_last  <= stage_last[1];
     end
   end

@@ -11,6 +11,7 @@ module trn_count_gearbox
   input  logic                              ck_quarter,
   input  logic                              rst_n,
   input  logic [EYES-1:0][ERROR_BITS-1:0]   error_count,
+  input  logic                              count_valid,
   input  logic                              count_last,
   output logic [EYES-1:0][QUARTER_BITS-1:0] quarter_count,
   output logic                              quarter_last     // quarter_count holds the last cycle of a burst
@@ -19,7 +20,15 @@ module trn_count_gearbox
   // Every sum below is a running sum of the last two values of its own clock. The slower clock
   // samples it on every other edge of the faster one, so each ck_phy cycle is counted exactly
   // once without any phase input, and the crossing paths carry flop outputs only.
+  //
+  // The ck_phy stage loads while a burst's counts pass through it and for the cycles that flush
+  // them back to zero, so between bursts its clock is gated. Its registers are read without a
+  // valid, so reset clears them. The ck_half and ck_quarter stages see only zeros between bursts
+  // and run free.
 
+  logic [1:0]                        flush;
+  logic                              previous_load;
+  logic                              pair_load;
   logic [EYES-1:0][ERROR_BITS-1:0]   error_previous;
   logic                              last_previous;
   logic [EYES-1:0][PAIR_BITS-1:0]    pair_sum;
@@ -31,14 +40,31 @@ module trn_count_gearbox
   logic [EYES-1:0][QUARTER_BITS-1:0] quad_sum;
   logic                              quad_last;
 
+  // CK_PHY LOAD WINDOW
+  // error_previous is nonzero for one cycle after the counts, pair_sum for two.
+  always_ff @(posedge ck_phy) begin
+    if (!rst_n) begin
+      flush <= '0;
+    end else begin
+      flush <= {flush[0], count_valid};
+    end
+  end
+
+  assign previous_load = !rst_n || count_valid || flush[0];
+  assign pair_load     = previous_load || flush[1];
+
   // CK_PHY PAIRS
   always_ff @(posedge ck_phy) begin
-    error_previous <= error_count;
+    if (previous_load) begin
+      error_previous <= rst_n ? error_count : '0;
+    end
   end
 
   for (genvar eye = 0; eye < EYES; eye++) begin : g_pair
     always_ff @(posedge ck_phy) begin
-      pair_sum[eye] <= PAIR_BITS'(error_count[eye]) + PAIR_BITS'(error_previous[eye]);
+      if (pair_load) begin
+        pair_sum[eye] <= rst_n ? PAIR_BITS'(error_count[eye]) + PAIR_BITS'(error_previous[eye]) : '0;
+      end
     end
   end
 

@@ -73,11 +73,13 @@ module trn_lane
   logic seed_load;
   logic rx_valid;
   logic rx_last;
+  logic capture_load;
   logic window_busy;
 
   logic [RX_BITS-1:0]                rx_data;
   logic [RX_BITS-1:0]                expected;
   logic [EYES-1:0][ERROR_BITS-1:0]   error_count;
+  logic                              count_valid;
   logic                              count_last;
   logic [EYES-1:0][QUARTER_BITS-1:0] quarter_count;
   logic                              quarter_last;
@@ -190,12 +192,14 @@ module trn_lane
     .seed_load    (seed_load),
     .rx_valid     (rx_valid),
     .rx_last      (rx_last),
+    .capture_load (capture_load),
     .window_busy  (window_busy)
   );
 
   // RECEIVE PATH
   trn_rx_capture u_rx_capture (
     .ck_phy      (ck_phy_root),
+    .load        (capture_load),
     .phy_rx_data (phy_rx_data),
     .rx_data     (rx_data)
   );
@@ -218,6 +222,7 @@ module trn_lane
     .rx_valid    (rx_valid),
     .rx_last     (rx_last),
     .error_count (error_count),
+    .count_valid (count_valid),
     .count_last  (count_last)
   );
 
@@ -227,6 +232,7 @@ module trn_lane
     .ck_quarter    (ck_quarter),
     .rst_n         (lane_rst_n),
     .error_count   (error_count),
+    .count_valid   (count_valid),
     .count_last    (count_last),
     .quarter_count (quarter_count),
     .quarter_last  (quarter_last)

@@ -8,6 +8,7 @@ module trn_read_window (
   output logic       seed_load,
   output logic       rx_valid,
   output logic       rx_last,
+  output logic       capture_load,   // training beat on the pins in this cycle
   output logic       window_busy     // command out and burst not yet past the pins
 );
 
@@ -18,8 +19,9 @@ module trn_read_window (
   logic       burst_due;
   logic       pin_last;
 
-  assign burst_due = waiting && latency_count == 8'd1;
-  assign pin_last  = pin_valid && burst_left == 4'd0;
+  assign burst_due    = waiting && latency_count == 8'd1;
+  assign pin_last     = pin_valid && burst_left == 4'd0;
+  assign capture_load = pin_valid;
 
   // LATENCY TIMER
   // With beat0 on the pins in the cycle that starts at edge E, the count is RL in that cycle and
