@@ -5,8 +5,9 @@ Plantain-TRN design review
 The plan was reviewed against the requirements before design work started. Each finding below
 was shown with a concrete case, and its fix is part of the Plantain-TRN specification and the
 Plantain-TRN interface document. A later change to the architecture gets the same review and
-adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline, and SG-1 to
-SG-6 from the review of the 36 Gbps grade of release 2.0.
+adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline, SG-1 to
+SG-6 from the review of the 36 Gbps grade of release 2.0, and PR-1 to PR-8 from the review of
+the power recovery of release 2.1.
 
 The last column names the test, check or make target that covers each finding. Their results
 are recorded in the run records and the README, not in this table.
@@ -487,3 +488,75 @@ how two grades share one layout and one run.
      - The sign-offs of the two grades run side by side, and the whole run stays within about
        5 hours on the slower machine.
      - The release run's time in the README.
+   * - PR-1
+     - The gearbox keeps a running sum of the last two beat counts and relies on the zeros after
+       a burst to flush it, and the accumulator adds the ck_quarter sum at every ck_quarter edge
+       of a point. With each stage loading only on its input's valid, a one-beat burst with
+       count c leaves c plus the previous read's last count held, and every ck_half edge takes
+       it again, so an eye with one error a read reads 255 at the end of the point.
+     - Serious
+     - A stage's load window runs on through the cycles that flush it: the error counts load one
+       cycle after the burst, error_previous two and pair_sum three. The ck_half and ck_quarter
+       stages of the gearbox stay on their free clocks.
+     - The count-path bench's one_beat (both ck_half phases) and last_beat runs, map words
+       against the model, and the gating fault target, whose window fault fails them.
+   * - PR-2
+     - With the gates closed, the error counts, the previous-beat count and the running sums
+       keep what they held. From the gate simulation's all-ones start the first point saturates
+       in three ck_quarter cycles, and a warm reset inside a burst leaves its counts to be taken
+       again after the reset.
+     - Serious
+     - These registers are cleared by rst_n, which also opens their gates. The rest of the count
+       path is read only under a valid that reset clears.
+     - Sign-off's gate simulation from all ones and random states on both netlists, and the
+       count-path bench's reset_in_burst run.
+   * - PR-3
+     - The lane's clock stage builds each gated net as its own tree and balances only the three
+       clock roots, so a gated ck_phy branch keeps whatever offset the builder gives it. The
+       receive capture flops are port registers, and a late capture branch costs receive hold.
+     - Medium
+     - After the trees the stage pads the earlier of each gated ck_phy branch and the free ck_phy
+       flops at its root until all lie within 10 ps, and fails when a ck_phy port register is
+       more than 25 ps from the port registers' mean at SS or FF.
+     - The lane's clock stage report, and the port-register spread and skew of trn_lane and
+       trn_lane_36g.
+   * - PR-4
+     - The power table counted about 320 hold buffers on the receive inputs. There are 639, two a
+       bit, and with the input buffers about 0.41 mW a lane follows live traffic whatever the
+       gating. Clock, sequential and combinational power already include the leakage.
+     - Minor
+     - The table is corrected, and the receive-input hold class is read first.
+     - The run record Power reading of release 2.0 by unit.
+   * - PR-5
+     - A search gate open only while a search runs closes at the edge after done rises, so done
+       stays high and the retrain scheduler sees the channel finish at every cycle. A reset acts
+       only at a clock edge, so it never reaches gated registers while the engine is idle.
+     - Serious
+     - The queue and every register with a reset stay on the free ck_quarter. Only the data path
+       is gated, with an enable of running or a waiting channel, both flops.
+     - The locked bench's phase_sweep run, sign-off's gate simulation from random states, and the
+       count-path bench's start_twice run, which starts one channel twice with a completed search
+       between.
+   * - PR-6
+     - The clock stage sets each SRAM 40 ps ahead of the register mean, and 696 of the 1,104 map
+       input pins have less than 22 ps of hold at FF. A gate in series with the SRAM's branch
+       adds about 22 ps at FF and would put about 300 pins near -17 ps.
+     - Medium
+     - Each SRAM's gate takes the place of the first repeater at the root of its branch, at a
+       comparable drive, and the 40 ps lead stays. The clock stage reports each SRAM's arrival
+       against its launch flops.
+     - The top's clock stage report and hold at FF in trn_top and trn_top_36g.
+   * - PR-7
+     - The tree builder does not balance a gated net against its parent, so a gate at a leaf
+       would put about 3,800 search flops some 140 ps after the other ck_quarter registers, and
+       the reset crossing into the search is already at 64 ps.
+     - Medium
+     - The search's gate is driven from the ck_quarter root and the top's clock stage pads the
+       earlier of the gated branch and the free ck_quarter registers to within 10 ps.
+     - The hierarchy skew and crossing-arrival reports at SS and FF.
+   * - PR-8
+     - The plan counted all of the SRAMs' 7.6 mW as clock power. 1.16 mW of it is leakage that
+       no gate removes.
+     - Minor
+     - The table and the estimate are corrected. Both top goals still hold.
+     - The run record Power reading of release 2.0 by unit.
