@@ -76,7 +76,26 @@ $(eval $(call lane_stage,2_4_pdn,flow/scripts/lane_pdn.tcl,$(LANE_BUILD)/2_3_pin
 $(eval $(call lane_stage,3_1_global_place,flow/scripts/lane_global_place.tcl,$(LANE_BUILD)/2_4_pdn.odb,$(LANE_PLACE_DENSITY)))
 $(eval $(call lane_stage,3_2_scan_chains,flow/scripts/lane_scan_chains.tcl,$(LANE_BUILD)/3_1_global_place.odb,))
 $(eval $(call lane_stage,3_3_place,flow/scripts/lane_place.tcl,$(LANE_BUILD)/3_2_scan_chains.odb,))
-$(eval $(call lane_stage,4_1_cts,flow/scripts/lane_cts.tcl,$(LANE_BUILD)/3_3_place.odb flow/scripts/clock_procs.tcl flow/scripts/scan_reorder.tcl,))
+
+# CLOCK TREE
+# The tree is built and balanced at the slow corner. The port registers are then judged in one
+# session a corner, as the later stages load them, and the tree becomes the stage's database only
+# when both pass.
+LANE_CTS_SCRIPTS = flow/scripts/lane_cts.tcl flow/scripts/lane_cts_check.tcl flow/scripts/clock_procs.tcl \
+                   flow/scripts/scan_reorder.tcl flow/scripts/lane_open_corners.tcl
+$(LANE_BUILD)/stamps/4_1_cts: $(LANE_BUILD)/3_3_place.odb $(LANE_CTS_SCRIPTS) $(LANE_COMMON) lane-force
+	$(call lane_stamp,$(LANE_COMMON_SETTINGS))
+
+$(LANE_BUILD)/4_1_cts.odb: $(LANE_BUILD)/stamps/4_1_cts
+	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	rm -f $(LANE_BUILD)/cts/4_0_tree.odb $(LANE_BUILD)/reports/cts_clocks.txt
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_1_cts.log flow/scripts/lane_cts.tcl
+	for corner in slow fast; do \
+	  LANE_CORNER=$$corner $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_1_cts_check_$$corner.log \
+	    flow/scripts/lane_cts_check.tcl || exit 1; \
+	done
+	cp $(LANE_BUILD)/cts/4_0_tree.odb $@
+	@cat $(LANE_BUILD)/reports/cts_clocks.txt
 
 # From the clock tree on, each stage opens the database at one corner. The slow stages repair setup
 # and hold, the fast ones hold alone.

@@ -48,3 +48,58 @@ proc insert_root_delay {root_inst_name output_pin master_name index} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# CLOCK BRANCHES
+# The cells that drive a clock pin, nearest first, up through buffers to the first other cell (a
+# clock gate) or to the buffer that the clock port drives.
+proc clock_drivers {iterm} {
+  set drivers {}
+  while {1} {
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $drivers
+    }
+    lappend drivers $driver
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return $drivers
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+# The clock pins of the ck_phy scan flops, by the clock gate that drives them, or under "free" for
+# the flops on the ungated tree.
+proc phy_branches {} {
+  set branches {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match SDF* [[$inst getMaster] getName]] ||
+        "ck_phy" ni [get_property [get_property $pin clocks] full_name]} {
+      continue
+    }
+    set gate [lindex [clock_drivers [$inst findITerm CLK]] end]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      dict lappend branches [$gate getName] $pin
+    } else {
+      dict lappend branches free $pin
+    }
+  }
+  return $branches
+}
+
+# Each pin's arrival midway between its early and late latency, in ps, as sign-off counts it. The
+# session must have one corner loaded.
+proc midway_arrivals {pins} {
+  return [lmap pin $pins {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  }]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
