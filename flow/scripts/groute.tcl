@@ -9,7 +9,7 @@ if {$corner eq "slow"} {
   pin_access
   global_route -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -verbose {*}$::env(STAGE_GROUTE_ARGS)
 }
-estimate_parasitics -global_routing
+read_tree_constraints {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -17,9 +17,9 @@ foreach lib_corner [dict get {slow SS fast FF} $corner] {
 }
 
 # DESIGN
-# The SDC measures the port budgets from the tree's mean arrival once the tree is built.
+# The SDC is read here as before the tree, with ports on their clocks alone. A session that times
+# reads it again with the tree built once its parasitics are in place (read_tree_constraints).
 read_db $input_db
-set ::clock_tree_built 1
 read_sdc flow/sdc/trn_lane.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -27,3 +27,22 @@ set_dont_use $::env(LANE_DONT_USE)
 set_routing_layers -signal $::env(LANE_MIN_ROUTING_LAYER)-$::env(LANE_MAX_ROUTING_LAYER) \
   -clock $::env(LANE_MIN_CLOCK_LAYER)-$::env(LANE_MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
+
+# CONSTRAINTS WITH THE TREE
+# With the tree built, the SDC counts the port budgets from the register nearest each clock's mean
+# arrival, and picks that register when it is read, so it is read after the parasitics, as
+# sign-off reads it after extraction. The parasitics are set once more after the read, since a load
+# that the SDC sets after them is timed wrongly until they are set again. PARASITICS is the command
+# that sets them: an estimate or a read_spef.
+proc read_tree_constraints {parasitics} {
+  uplevel #0 $parasitics
+  set ::clock_tree_built 1
+  uplevel #0 {read_sdc flow/sdc/trn_lane.sdc}
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+  foreach clock {ck_phy ck_half ck_quarter} {
+    foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
+      puts "reference of $clock: [lindex [split $key ,] 1]"
+    }
+  }
+}

@@ -5,7 +5,7 @@ source flow/scripts/stage_report.tcl
 # TIMING REPAIR
 # The slow session repairs setup and hold, the fast session hold alone. Hold gets 10 ps beyond the
 # SDC's uncertainty, because a block's hold reads up to 6 ps worse in flat timing than alone.
-estimate_parasitics -placement
+read_tree_constraints {estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
 if {$corner eq "slow"} {
