@@ -126,29 +126,45 @@ if {[dict get $means $capture] > $phy_mean} {
 
 # ROOT DELAYS
 # The three trees differ in size, so the faster roots get buffers behind them until every clock's
-# mean arrival at its flops lies within 10 ps of the slowest clock's.
+# mean arrival at its flops lies within 10 ps of the slowest clock's. Each round is legalized before
+# it is measured: the stacked delay buffers, spread by legalization afterwards, had put ck_half 8.6
+# ps later than measured, and 7 ps after ck_phy. A gap smaller than the root's last step gets an
+# SLVT buffer, which adds about 15 ps against 19 for LVT.
 set root_names {ck_phy u_divider.u_phy_root.u_buf Y ck_half u_divider.u_half_gate.u_icg GCLK
                 ck_quarter u_divider.u_quarter_gate.u_icg GCLK}
 set delay_count 0
+set steps {}
+set inserted {}
 for {set round 0} {$round < 12} {incr round} {
+  set previous [expr {$round ? $means : {}}]
   set means {}
   foreach {clock root pin} $root_names {
     dict set means $clock [dict get [flop_arrivals $clock] mean]
   }
+  foreach clock $inserted {
+    dict set steps $clock [expr {[dict get $means $clock] - [dict get $previous $clock]}]
+  }
   set target [tcl::mathfunc::max {*}[dict values $means]]
-  set inserted 0
+  puts [format "Root round %d: %s" $round [join [dict values [dict map {clock value} $means {
+    format "%s %.1f ps" $clock $value}]] ", "]]
+  set inserted {}
   foreach {clock root pin} $root_names {
-    if {[dict get $means $clock] < $target - 10} {
-      insert_root_delay $root $pin BUFx2_ASAP7_75t_L [incr delay_count]
-      incr inserted
+    set gap [expr {$target - [dict get $means $clock]}]
+    if {$gap > 10} {
+      set master BUFx2_ASAP7_75t_L
+      if {[dict exists $steps $clock] && $gap < [dict get $steps $clock]} {
+        set master BUFx2_ASAP7_75t_SL
+      }
+      insert_root_delay $root $pin $master [incr delay_count]
+      lappend inserted $clock
     }
   }
-  if {!$inserted} {
+  if {![llength $inserted]} {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
 }
-detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
