@@ -490,12 +490,13 @@ module trn_top
   );
 
   trn_map_ram u_map_0 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[0]),
-    .we   (map_ram_we[0]),
-    .wd   (map_ram_wd[0]),
-    .ce   (map_ram_ce[0]),
-    .rd   (map_ram_rd[0])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[0]),
+    .we        (map_ram_we[0]),
+    .wd        (map_ram_wd[0]),
+    .ce        (map_ram_ce[0]),
+    .rd        (map_ram_rd[0])
   );
 
   trn_map_ctl u_map_ctl_1 (
@@ -517,12 +518,13 @@ module trn_top
   );
 
   trn_map_ram u_map_1 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[1]),
-    .we   (map_ram_we[1]),
-    .wd   (map_ram_wd[1]),
-    .ce   (map_ram_ce[1]),
-    .rd   (map_ram_rd[1])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[1]),
+    .we        (map_ram_we[1]),
+    .wd        (map_ram_wd[1]),
+    .ce        (map_ram_ce[1]),
+    .rd        (map_ram_rd[1])
   );
 
   trn_map_ctl u_map_ctl_2 (
@@ -544,12 +546,13 @@ module trn_top
   );
 
   trn_map_ram u_map_2 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[2]),
-    .we   (map_ram_we[2]),
-    .wd   (map_ram_wd[2]),
-    .ce   (map_ram_ce[2]),
-    .rd   (map_ram_rd[2])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[2]),
+    .we        (map_ram_we[2]),
+    .wd        (map_ram_wd[2]),
+    .ce        (map_ram_ce[2]),
+    .rd        (map_ram_rd[2])
   );
 
   trn_map_ctl u_map_ctl_3 (
@@ -571,12 +574,13 @@ module trn_top
   );
 
   trn_map_ram u_map_3 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[3]),
-    .we   (map_ram_we[3]),
-    .wd   (map_ram_wd[3]),
-    .ce   (map_ram_ce[3]),
-    .rd   (map_ram_rd[3])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[3]),
+    .we        (map_ram_we[3]),
+    .wd        (map_ram_wd[3]),
+    .ce        (map_ram_ce[3]),
+    .rd        (map_ram_rd[3])
   );
 
   trn_map_ctl u_map_ctl_4 (
@@ -598,12 +602,13 @@ module trn_top
   );
 
   trn_map_ram u_map_4 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[4]),
-    .we   (map_ram_we[4]),
-    .wd   (map_ram_wd[4]),
-    .ce   (map_ram_ce[4]),
-    .rd   (map_ram_rd[4])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[4]),
+    .we        (map_ram_we[4]),
+    .wd        (map_ram_wd[4]),
+    .ce        (map_ram_ce[4]),
+    .rd        (map_ram_rd[4])
   );
 
   trn_map_ctl u_map_ctl_5 (
@@ -625,12 +630,13 @@ module trn_top
   );
 
   trn_map_ram u_map_5 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[5]),
-    .we   (map_ram_we[5]),
-    .wd   (map_ram_wd[5]),
-    .ce   (map_ram_ce[5]),
-    .rd   (map_ram_rd[5])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[5]),
+    .we        (map_ram_we[5]),
+    .wd        (map_ram_wd[5]),
+    .ce        (map_ram_ce[5]),
+    .rd        (map_ram_rd[5])
   );
 
   trn_map_ctl u_map_ctl_6 (
@@ -652,12 +658,13 @@ module trn_top
   );
 
   trn_map_ram u_map_6 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[6]),
-    .we   (map_ram_we[6]),
-    .wd   (map_ram_wd[6]),
-    .ce   (map_ram_ce[6]),
-    .rd   (map_ram_rd[6])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[6]),
+    .we        (map_ram_we[6]),
+    .wd        (map_ram_wd[6]),
+    .ce        (map_ram_ce[6]),
+    .rd        (map_ram_rd[6])
   );
 
   trn_map_ctl u_map_ctl_7 (
@@ -679,12 +686,13 @@ module trn_top
   );
 
   trn_map_ram u_map_7 (
-    .clk  (ck_quarter),
-    .addr (map_ram_addr[7]),
-    .we   (map_ram_we[7]),
-    .wd   (map_ram_wd[7]),
-    .ce   (map_ram_ce[7]),
-    .rd   (map_ram_rd[7])
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (map_ram_addr[7]),
+    .we        (map_ram_we[7]),
+    .wd        (map_ram_wd[7]),
+    .ce        (map_ram_ce[7]),
+    .rd        (map_ram_rd[7])
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -745,12 +753,13 @@ module trn_top
   );
 
   trn_table_ram u_table (
-    .clk  (ck_quarter),
-    .addr (table_ram_addr),
-    .we   (table_ram_we),
-    .wd   (table_ram_wd),
-    .ce   (table_ram_ce),
-    .rd   (table_ram_rd)
+    .clk       (ck_quarter),
+    .test_mode (test_mode),
+    .addr      (table_ram_addr),
+    .we        (table_ram_we),
+    .wd        (table_ram_wd),
+    .ce        (table_ram_ce),
+    .rd        (table_ram_rd)
   );
 
   // ---------------------------------------------------------------------------------------------
