@@ -3,6 +3,7 @@ module trn_search
   import trn_pkg::*;
 (
   input  logic                                ck_quarter,
+  input  logic                                test_mode,
   input  logic                                rst_n,
   input  logic [COUNT_BITS-1:0]               pass_threshold,
   input  logic [NUM_LANES-1:0][7:0]           sweep_steps,     // {REF_STEP, DELAY_STEP} per channel
@@ -51,6 +52,8 @@ module trn_search
 
   // SEQUENCE
   logic                              running;
+  logic                              data_enable;
+  logic                              ck_data;              // data path clock, gated while idle
   logic [2:0]                        channel;
   logic                              phase;                // phase sweep search
   logic [9:0]                        step;
@@ -156,7 +159,24 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  assign idle = ~running;
+
+  // DATA PATH CLOCK
+  // Registers without a reset run on ck_data, open from the start cycle to the finish_q cycle. A
+  // channel waiting outside a search is the start condition, so the enable is an OR of flops.
+  // Registers with a reset stay on ck_quarter, so that done falls, a reset acts while idle and no
+  // sweep_done is missed. A stage that loads every cycle holds while the gate is closed, and is
+  // read only under a valid that is low while idle.
+  assign data_enable = running | (|pending);
+
+  trn_clock_gate u_data_gate (
+    .clk         (ck_quarter),
+    .enable      (data_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ck_data)
+  );
+
+  always_ff @(posedge ck_data) begin
     if (start) begin
       channel    <= next_channel;
       phase      <= pending_type[next_channel];
@@ -164,8 +184,6 @@ module trn_search
       ref_step   <= next_steps[7:4];
     end
   end
-
-  assign idle = ~running;
 
   // ---------------------------------------------------------------------------------------------
   // MAP AND TABLE READS
@@ -184,7 +202,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     map_addr <= phase ? {4'h8, step[3:0]} : step[7:0];
   end
 
@@ -199,7 +217,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     data_addr <= map_addr;
   end
 
@@ -222,7 +240,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     pass_addr <= data_addr;
     for (int eye = 0; eye < EYES; eye++) begin
       pass[eye] <= (map_word[eye * COUNT_BITS +: COUNT_BITS] <= pass_threshold);
@@ -240,7 +258,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     table_data_entry <= table_entry;
     if (table_data_valid || update_active) begin
       center_word  <= {table_rd, center_word[NUM_DQ-1:1]};
@@ -252,9 +270,9 @@ module trn_search
   // ROW RUNS
   // ---------------------------------------------------------------------------------------------
 
-  // Each eye keeps a ring of sixteen column states that turns every cycle, so position 0 holds
-  // the column whose word is in the run update. Row 0 starts from an empty state, which also
-  // clears what the previous search left.
+  // Each eye keeps a ring of sixteen column states that turns every search cycle, so position 0
+  // holds the column whose word is in the run update. Row 0 starts from an empty state, which also
+  // clears what the previous search left, wherever the idle gate stopped the ring.
   assign row         = pass_addr[7:4];
   assign ring_update = pass_valid & ~phase;
 
@@ -289,7 +307,7 @@ module trn_search
 
     // A run of 16 rows truncates to 0 in the ring. That only happens in row 15, after which
     // only the center is read back.
-    always_ff @(posedge ck_quarter) begin
+    always_ff @(posedge ck_data) begin
       if (ring_update) begin
         ring_run[eye]    <= {run_next[3:0], ring_run[eye][15:1]};
         ring_best[eye]   <= {best_next[eye][3:0], ring_best[eye][15:1]};
@@ -316,7 +334,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     column <= pass_addr[3:0];
   end
 
@@ -343,7 +361,7 @@ module trn_search
       end
     end
 
-    always_ff @(posedge ck_quarter) begin
+    always_ff @(posedge ck_data) begin
       joint_q[dq] <= joint;
     end
 
@@ -391,7 +409,7 @@ module trn_search
       endcase
     end
 
-    always_ff @(posedge ck_quarter) begin
+    always_ff @(posedge ck_data) begin
       if (column_valid) begin
         span_len <= span_next;
         if (restart) begin
@@ -410,7 +428,7 @@ module trn_search
     end
 
     // SELECTED COLUMN
-    always_ff @(posedge ck_quarter) begin
+    always_ff @(posedge ck_data) begin
       if (select_q) begin
         result_column[dq] <= best_start[dq] + 4'((best_len[dq] - 5'd1) >> 1);
         result_width[dq]  <= joint_max[dq];
@@ -510,7 +528,7 @@ module trn_search
     end
   end
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     if (update_active) begin
       table_entry <= {channel, update_dq};
     end else begin
@@ -526,7 +544,7 @@ module trn_search
   // RESULTS
   // ---------------------------------------------------------------------------------------------
 
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_data) begin
     if (select_q) begin
       fail_work  <= '0;
       no_opening <= phase & (joint_max[0] == 5'd0);

@@ -701,6 +701,7 @@ module trn_top
 
   trn_search u_search (
     .ck_quarter      (ck_quarter),
+    .test_mode       (test_mode),
     .rst_n           (rst_n),
     .pass_threshold  (pass_threshold),
     .sweep_steps     (sweep_steps),
