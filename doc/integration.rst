@@ -158,8 +158,8 @@ Clocks
 - A phy_sync pulse out of phase stretches the divided clocks and never shortens them. Under a
   training burst it can disturb that read, so the PHY should re-phase only while no training
   window is open.
-- In shift mode (test_mode and scan_en high) ck_phy runs at 10 ns at both grades, the divider
-  gates stay open, and ck_phy also clocks the register port's flops. ck_reg then reaches no
+- In shift mode (test_mode and scan_en high) ck_phy runs at 10 ns at both grades, every clock
+  gate stays open, and ck_phy also clocks the register port's flops. ck_reg then reaches no
   register.
 - The port budgets below count from the mean clock arrival at the port registers, not from the
   clock port. The insertion from ck_phy to the flops is allowed 600 ps, and 715 ps for ck_half and

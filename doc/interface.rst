@@ -183,7 +183,7 @@ Controller and register edge (top)
      - static
      - 
      - 
-     - 1 in shift mode. Opens the divider gates and clocks the ck_reg domain from ck_phy.
+     - 1 in shift mode. Opens every clock gate and clocks the ck_reg domain from ck_phy.
    * - scan_en
      - in
      - 1

@@ -233,7 +233,7 @@ Modes
    * - shift
      - 1, 1
      - ck_phy at 10 ns
-     - Divider gates forced open through SE. A test clock mux (trn_clock_mux) feeds the ck_reg
+     - Every clock gate forced open through SE. A test clock mux (trn_clock_mux) feeds the ck_reg
        domain from ck_phy, and shift has a single clock.
 
 The design has full scan. Each lane has four chains (scan_in[3:0], scan_out[3:0]) and the top
@@ -251,6 +251,82 @@ pin on its top edge, and one tap at the top's divider. The trunk is routed with 
 rule. The roots of the top's divided clocks are delayed so that the
 top's flops arrive with the lanes' flops. The delay and skew budgets are given under Timing
 budgets.
+
+Clock gates in the top
+----------------------
+
+The top's synthesis has no clock-gating pass, so each gate of the top is a trn_clock_gate in the
+RTL. Its SE pin is driven by test_mode, so shift opens every gate. Each enable is decoded from
+ck_quarter registers in the cycle before the edge that it opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Enable
+     - Clocks
+   * - u_map_0.u_clock_gate.u_icg to u_map_7.u_clock_gate.u_icg
+     - The map's ce: a search read, a buffered lane write or a register read
+     - The map SRAM
+   * - u_table.u_clock_gate.u_icg
+     - The table's ce: a search read or write, or a register access
+     - The table SRAM
+   * - u_search.u_data_gate.u_icg
+     - running, or a channel waiting in the queue (the start condition)
+     - 3,780 data-path registers of the search engine
+
+An SRAM does nothing in a cycle without ce, and its output holds the last word read whether its
+clock runs or not. The gated SRAMs are therefore exactly equivalent to the ungated ones.
+Every reader takes rd in the cycle after a ce cycle: the search's map words and center words,
+and the register file's map and table reads. The update also shifts table words into the
+center-word register, and those are never used. The SRAM gates take the place of the first
+repeater of each SRAM's clock branch, and the search gate hangs on the ck_quarter root, so that
+the clock stage can balance its branch against the free ck_quarter registers.
+
+The search's data path is clocked from the edge that ends the start cycle to the edge that ends
+the finish_q cycle, about the 270 cycles of a 2-D search or the 30 of a phase search. Its 153 registers
+with a reset stay on the free ck_quarter: the queue, running, step, the map and table read
+strobes, the valid stages, the update counter, the write strobes, done, FAIL and SEARCH_CYCLES.
+Done thus falls after a search, a reset acts while the engine is idle, and a sweep_done that
+arrives between searches reaches the queue. While the gate is closed, the data path holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Registers
+     - Loaded
+     - Held while gated
+   * - channel, phase, delay and reference step
+     - At start
+     - The last search's values, as without the gate. done_channel is read with done.
+   * - Map address and its copies (data_addr, pass_addr, column), pass bits, joint openings,
+       table_data_entry
+     - Every search cycle
+     - The last search cycle's value. Read only under map_read, the data valid, pass_valid,
+       column_valid or table_data_valid, which are 0 while idle.
+   * - Row-run rings (3,072 registers)
+     - Every search cycle
+     - The rings stop turning. Row 0 of a 2-D search starts from an empty state and writes all
+       16 positions before row 15 is tested, and a phase search uses no ring value.
+   * - Column runs, selected columns, widths and center rows
+     - Under column_valid and select_q
+     - The same values as without the gate.
+   * - Center words and their valid bits
+     - Under the table read valid and the update
+     - The same values as without the gate.
+   * - table_entry, table_word and the cfg lane, address and data
+     - Every search cycle
+     - The values of the finish_q cycle. Read only with table_read, table_write or cfg_write.
+   * - fail_work, no_opening
+     - Under select_q and the update
+     - The same values as without the gate. Read at finish_q.
+
+No other register group of the top toggles while idle. The map control's write buffers load
+only on map_wr, the configuration bus and the register file reload held operands, and the
+retrain and slot counters count only while they have work, so they have no gates and no new
+enables.
 
 Speed grades
 ------------
