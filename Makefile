@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/timing_checks.mk
 include flow/sim_checks.mk
+include flow/gating_faults.mk
 include flow/handoff_pins.mk
 
 # FUNCTION

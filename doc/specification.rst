@@ -1648,6 +1648,50 @@ The runs are selected by the plusarg test.
        a sweep, START to a busy channel, map and table accesses that meet the search, several
        channels finishing together.
 
+Count-path bench
+----------------
+
+The receive capture, the compare stages and the gearbox have a bench of their own
+(tests/trn_gating_tb.sv), which the sign-off counts as an extra bench in coverage and mutants.
+Its PHY model puts random data on the receive pins in every cycle outside a training burst, as
+live traffic does, and its controller grants each request at once and issues no live reads.
+model/gen_gating_cases.py writes its expected maps, table words and FAIL values with the
+reference model into tests/cases/gating_*.hex.
+
+Each run trains with phase sweeps and checks FAIL, the channel's eight table words and the 16
+words of map row 8 of every channel that it trains. Lane c reads with READ_LATENCY = 32 + c, so
+the lanes' bursts start in each of the four ck_phy cycles of a ck_quarter period. Beat0 of a
+training read always goes out in the first ck_phy cycle of a ck_half period, so the parity of
+READ_LATENCY decides in which cycle of a ck_half period a burst starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - test=one_beat
+     - Bursts of one beat (BL 1, DWELL 2) on channels 0 to 3, swept twice. The second sweep
+       starts from the first one's search result with every READ_LATENCY one cycle longer, so
+       that each lane takes its one-beat bursts in both cycles of a ck_half period.
+   * - test=last_beat
+     - BL 3 and DWELL 2 on channels 0 to 3. The PHY model applies the eye rule only to the last
+       beat of the first read of each point, and the second read is clean, so each point counts
+       the errors of one beat. A last count that is held or counted twice shows in the map.
+   * - test=reset_in_burst
+     - Channels 0 to 3 are granted together and read bursts of 15 beats in which every slicer
+       bit is wrong. rst_phy_n alone falls in beat 4 of channel 0's third read, while all four
+       lanes take a burst. After the reset the run trains the four channels again, and no count
+       from before the reset may reach the new map words.
+   * - test=start_twice
+     - Channel 5 is started, its search completes, and START is written again while the lane
+       still holds the search's codes as pending. STATUS must show the channel busy right after
+       the second START, and the second sweep, with the eyes moved by two delay steps, must give
+       the model's result.
+
+``make gating-faults`` plants each count-path fault of tests/faults in a copy of the RTL and
+requires that its run ends in BENCH FAIL, after the same runs have passed on the unpatched RTL.
+
 Scripts and flow checks
 -----------------------
 

@@ -66,6 +66,15 @@ name = "scan_*"
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# EXTRA BENCH
+# The count path's bench: one-beat bursts at both ck_half phases, errors only in a read's last
+# beat, rst_phy_n inside a burst, and one channel started twice. Coverage and mutants count it.
+[[extra_bench]]
+top = "trn_gating_tb"
+files = ["rtl/top/*.sv", "tests/trn_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=one_beat", "+test=last_beat", "+test=reset_in_burst", "+test=start_twice"]
+
 # SCAN
 # The scan flops, their chains and the test enables of the clock gates are added after synthesis.
 [[inserted]]

@@ -65,6 +65,15 @@ patch = "tests/faults/reg_request_no_reset.patch"
 fails = "bench"
 
 
+# EXTRA BENCH
+# The count path's bench: one-beat bursts at both ck_half phases, errors only in a read's last
+# beat, rst_phy_n inside a burst, and one channel started twice. Coverage and mutants count it.
+[[extra_bench]]
+top = "trn_gating_tb"
+files = ["tests/trn_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=one_beat", "+test=last_beat", "+test=reset_in_burst", "+test=start_twice"]
+
 # SCAN
 # The scan flops, their chains and the test enables of the clock gates are added after synthesis.
 [[inserted]]
