@@ -72,21 +72,21 @@ proc clock_drivers {iterm} {
   }
 }
 
-# The clock pins of the ck_phy scan flops, by the clock gate that drives them, or under "free" for
-# the flops on the ungated tree.
-proc phy_branches {} {
+# The clock pins of a clock's scan flops, by the clock gate that drives them, or under "free" for
+# the flops whose tree hangs from ROOT, the cell at the clock's own root.
+proc clock_branches {clock root} {
   set branches {}
   foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {![string match SDF* [[$inst getMaster] getName]] ||
-        "ck_phy" ni [get_property [get_property $pin clocks] full_name]} {
+        $clock ni [get_property [get_property $pin clocks] full_name]} {
       continue
     }
     set gate [lindex [clock_drivers [$inst findITerm CLK]] end]
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      dict lappend branches [$gate getName] $pin
-    } else {
+    if {[$gate getName] eq $root} {
       dict lappend branches free $pin
+    } else {
+      dict lappend branches [$gate getName] $pin
     }
   }
   return $branches
@@ -102,4 +102,81 @@ proc midway_arrivals {pins} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# BRANCH BALANCE
+# The gated branches of a clock and its free flops are padded, the earlier side at its root, until
+# every gated branch lies within 10 ps of the free flops. A gated branch is padded right after its
+# gate, where the buffers toggle only while the gate is open. The free flops are padded behind the
+# buffer that the tree builder gives them alone under the root, ahead of the clock gates. HELD, if given, is a gated branch that must not end up after the mean
+# of the clock's flops: an LVT pad of the earliest other branch then becomes RVT, which adds about
+# 5 ps at SS, against 17 ps for another buffer. Returns the pads by branch.
+proc balance_branches {clock root {held ""}} {
+  set block [ord::get_db_block]
+  set branches [clock_branches $clock $root]
+  set free_root [lindex [clock_drivers [sta::sta_to_db_pin [lindex [dict get $branches free] 0]]] end-1]
+  foreach pin [dict get $branches free] {
+    if {[lindex [clock_drivers [sta::sta_to_db_pin $pin]] end-1] ne $free_root} {
+      error "[get_full_name $pin] is not behind [$free_root getName] with the other free $clock flops"
+    }
+  }
+  foreach gate [dict keys [dict remove $branches free]] {
+    if {$free_root in [clock_drivers [[$block findInst $gate] findITerm CLK]]} {
+      error "clock gate $gate is behind [$free_root getName], the free $clock flops' root buffer"
+    }
+  }
+
+  set pads {}
+  for {set round 0} {$round < 20} {incr round} {
+    set means [dict map {branch pins} $branches {mean [midway_arrivals $pins]}]
+    set free [dict get $means free]
+    set gated [dict remove $means free]
+    set clock_mean [mean [midway_arrivals [concat {*}[dict values $branches]]]]
+    puts [format "%s round %d: free flops %.1f ps, mean %.1f ps, gated %s" $clock $round $free $clock_mean \
+      [join [dict values [dict map {branch value} $gated {format "%s %+.1f" $branch [expr {$value - $free}]}]] ", "]]
+
+    set padded [dict keys [dict filter $gated script {branch value} {expr {$value < $free - 10}}]]
+    if {[tcl::mathfunc::max {*}[dict values $gated]] > $free + 10} {
+      lappend padded free
+    }
+    foreach branch $padded {
+      if {$branch eq "free"} {
+        dict lappend pads free [insert_root_delay [$free_root getName] Y BUFx2_ASAP7_75t_L $round]
+      } else {
+        dict lappend pads $branch [insert_root_delay $branch GCLK BUFx2_ASAP7_75t_L $round]
+      }
+    }
+
+    set trimmed ""
+    if {![llength $padded] && $held ne "" && [dict get $means $held] > $clock_mean} {
+      foreach {branch value} [lsort -stride 2 -index 1 -real [dict remove $gated $held]] {
+        if {$value + 6 > $free + 10 || ![dict exists $pads $branch]} {
+          continue
+        }
+        foreach buffer [dict get $pads $branch] {
+          if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+            set trimmed [$buffer getName]
+            break
+          }
+        }
+        if {$trimmed ne ""} {
+          break
+        }
+      }
+    }
+    puts "  padded: [expr {[llength $padded] ? $padded : "none"}], made RVT: [expr {$trimmed ne "" ? $trimmed : "none"}]"
+    if {![llength $padded] && $trimmed eq ""} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if {$round == 20} {
+    error "gated $clock branches still apart from the free flops after 20 rounds of padding"
+  }
+  if {$held ne "" && [dict get $means $held] > $clock_mean} {
+    puts [format "Warning: branch %s is %.1f ps after the %s mean" $held [expr {[dict get $means $held] - $clock_mean}] $clock]
+  }
+  return $pads
 }

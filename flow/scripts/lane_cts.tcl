@@ -46,83 +46,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # GATED BRANCHES
-# The builder balances each gated tree on its own, and the flops behind a ck_phy gate came out 50
-# to 100 ps after the free ck_phy flops. The earlier side is padded at its root until every gated
-# branch lies within 10 ps of the free flops. A gated branch is padded right after its gate, where
-# the buffers toggle only while the gate is open. The free flops are padded behind the buffer that
-# the builder gives them alone at the ck_phy root, ahead of the tree of clock gates.
-set branches [phy_branches]
-set free_root [lindex [clock_drivers [sta::sta_to_db_pin [lindex [dict get $branches free] 0]]] end-1]
-foreach pin [dict get $branches free] {
-  if {[lindex [clock_drivers [sta::sta_to_db_pin $pin]] end-1] ne $free_root} {
-    error "[get_full_name $pin] is not behind [$free_root getName] with the other free ck_phy flops"
-  }
-}
-foreach gate [dict keys [dict remove $branches free]] {
-  if {$free_root in [clock_drivers [[$block findInst $gate] findITerm CLK]]} {
-    error "clock gate $gate is behind [$free_root getName], the free ck_phy flops' root buffer"
-  }
-}
-
-# The receive inputs' hold counts from the mean of the ck_phy flops, so the capture branch must not
-# end up after that mean. Where it would, an LVT pad of the earliest other branch becomes RVT, which
-# adds about 5 ps at SS, against 17 ps for another buffer.
+# The builder balances each gated tree on its own. On the placed lane the flops behind the ck_phy
+# gates came out 51 to 98 ps after the free ck_phy flops, and the ck_quarter branches 18 ps before
+# to 20 ps after the free ck_quarter flops, which cost hold buffers on the copies between them. The
+# receive inputs' hold counts from the mean of the ck_phy flops, so the receive capture branch is
+# held no later than that mean.
 set receive_registers [get_fanout -from [get_ports phy_rx_data*] -endpoints_only -only_cells -flat]
 set capture [[lindex [clock_drivers [[sta::sta_to_db_inst [lindex $receive_registers 0]] findITerm CLK]] end] getName]
-
-set pads {}
-set pad_count 0
-for {set round 0} {$round < 20} {incr round} {
-  set means [dict map {branch pins} $branches {mean [midway_arrivals $pins]}]
-  set free [dict get $means free]
-  set gated [dict remove $means free]
-  set phy_mean [mean [midway_arrivals [concat {*}[dict values $branches]]]]
-  puts [format "Branch round %d: free flops %.1f ps, ck_phy mean %.1f ps, gated %s" $round $free $phy_mean \
-    [join [dict values [dict map {branch value} $gated {format "%s %+.1f" $branch [expr {$value - $free}]}]] ", "]]
-
-  set padded [dict keys [dict filter $gated script {branch value} {expr {$value < $free - 10}}]]
-  if {[tcl::mathfunc::max {*}[dict values $gated]] > $free + 10} {
-    lappend padded free
-  }
-  foreach branch $padded {
-    if {$branch eq "free"} {
-      dict lappend pads free [insert_root_delay [$free_root getName] Y BUFx2_ASAP7_75t_L [incr pad_count]]
-    } else {
-      dict lappend pads $branch [insert_root_delay $branch GCLK BUFx2_ASAP7_75t_L [incr pad_count]]
-    }
-  }
-
-  set trimmed ""
-  if {![llength $padded] && [dict get $means $capture] > $phy_mean} {
-    foreach {branch value} [lsort -stride 2 -index 1 -real [dict remove $gated $capture]] {
-      if {$value + 6 > $free + 10 || ![dict exists $pads $branch]} {
-        continue
-      }
-      foreach buffer [dict get $pads $branch] {
-        if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
-          $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-          set trimmed [$buffer getName]
-          break
-        }
-      }
-      if {$trimmed ne ""} {
-        break
-      }
-    }
-  }
-  puts "  padded: [expr {[llength $padded] ? $padded : "none"}], made RVT: [expr {$trimmed ne "" ? $trimmed : "none"}]"
-  if {![llength $padded] && $trimmed eq ""} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-if {$round == 20} {
-  error "gated ck_phy branches still apart from the free flops after 20 rounds of padding"
-}
-if {[dict get $means $capture] > $phy_mean} {
-  puts [format "Warning: the capture branch is %.1f ps after the ck_phy mean" [expr {[dict get $means $capture] - $phy_mean}]]
-}
+set branch_pads [dict create \
+  ck_phy [balance_branches ck_phy u_divider.u_phy_root.u_buf $capture] \
+  ck_quarter [balance_branches ck_quarter u_divider.u_quarter_gate.u_icg]]
 
 # ROOT DELAYS
 # The three trees differ in size, so the faster roots get buffers behind them until every clock's
@@ -180,9 +113,12 @@ write_db $build/cts/4_0_tree.odb
 # CLOCK REPORT
 set report [open $build/reports/cts_clocks.txt w]
 puts $report "Root delay buffers: $delay_count"
-set rvt_pads [llength [lsearch -all [lmap buffer [concat {*}[dict values $pads]] {[$buffer getMaster] getName}] *_R]]
-puts $report "Branch delay buffers: [join [dict values [dict map {branch buffers} $pads {
-  format "%s %d" $branch [llength $buffers]}]] ", "] ($rvt_pads of them RVT)"
+dict for {clock pads} $branch_pads {
+  set buffers [concat {*}[dict values $pads]]
+  set rvt [llength [lsearch -all [lmap buffer $buffers {[$buffer getMaster] getName}] *_R]]
+  puts $report "$clock branch delay buffers: [llength $buffers] ($rvt RVT), [join [dict values [dict map {branch list} $pads {
+    format "%s %d" $branch [llength $list]}]] ", "]"
+}
 foreach clock {ck_phy ck_half ck_quarter} {
   set arrivals [flop_arrivals $clock]
   puts $report [format "%-10s  flops %4d  insertion min %6.1f  mean %6.1f  max %6.1f ps  skew %5.1f ps" \

@@ -7,25 +7,29 @@ estimate_parasitics -placement
 set report [open $build/reports/cts_clocks.txt a]
 puts $report "\nAt the $corner corner, placement parasitics, midway arrivals"
 
-# CK_PHY BRANCHES
+# GATED BRANCHES
 # A branch is named by the register that most of its flops belong to.
-set branches [phy_branches]
-set free [mean [midway_arrivals [dict get $branches free]]]
-set phy_pins [concat {*}[dict values $branches]]
-set phy_mean [mean [midway_arrivals $phy_pins]]
-dict for {branch pins} $branches {
-  set registers {}
-  foreach pin $pins {
-    dict incr registers [regsub -all {\[\d+\]|\$.*$} [get_full_name [get_cells -of_objects $pin]] {}]
+foreach {clock root} {ck_phy u_divider.u_phy_root.u_buf ck_quarter u_divider.u_quarter_gate.u_icg} {
+  set branches [clock_branches $clock $root]
+  set free [mean [midway_arrivals [dict get $branches free]]]
+  dict for {branch pins} $branches {
+    set registers {}
+    foreach pin $pins {
+      dict incr registers [regsub -all {\[\d+\]|\$.*$} [get_full_name [get_cells -of_objects $pin]] {}]
+    }
+    set register [lindex [lsort -stride 2 -index 1 -integer -decreasing $registers] 0]
+    set arrivals [lsort -real [midway_arrivals $pins]]
+    puts $report [format "  %-10s %-8s %-36s flops %4d  mean %6.1f  %+5.1f from the free flops  min %6.1f  max %6.1f ps" \
+      $clock $branch $register [llength $pins] [mean $arrivals] [expr {[mean $arrivals] - $free}] \
+      [lindex $arrivals 0] [lindex $arrivals end]]
   }
-  set register [lindex [lsort -stride 2 -index 1 -integer -decreasing $registers] 0]
-  set arrivals [lsort -real [midway_arrivals $pins]]
-  puts $report [format "  %-8s %-38s flops %4d  mean %6.1f  %+5.1f from the free flops  min %6.1f  max %6.1f ps" \
-    $branch $register [llength $pins] [mean $arrivals] [expr {[mean $arrivals] - $free}] \
-    [lindex $arrivals 0] [lindex $arrivals end]]
+  set arrivals [lsort -real [midway_arrivals [concat {*}[dict values $branches]]]]
+  puts $report [format "  %s mean %.1f ps, skew %.1f ps" $clock [mean $arrivals] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  if {$clock eq "ck_phy"} {
+    set phy_mean [mean $arrivals]
+  }
 }
-set arrivals [lsort -real [midway_arrivals $phy_pins]]
-puts $report [format "  ck_phy mean %.1f ps, skew %.1f ps" $phy_mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 
 # INSERTION AND SKEW
 # Insertion counts from the input of the first cell behind the clock port, skew over every scan
