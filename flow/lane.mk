@@ -164,7 +164,8 @@ lane_check_floorplan = CHECK_DB=$(1) CHECK_LIMITS=signoff/trn_lane.limits.toml C
                        CHECK_BOTTOM_PORTS='phy_*' CHECK_HALO=2 CHECK_MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER) \
                        $(LANE_OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-classes lane-cts lane-groute lane-final lane-early lane-floorplan-bad
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-classes lane-cts lane-groute lane-hold-classes lane-final lane-early \
+        lane-floorplan-bad
 
 lane-synth: $(LANE_BUILD)/1_synth.odb
 	@grep -m1 -E "^ +[0-9]+ .* cells$$" $(LANE_BUILD)/reports/asap7/trn_lane/base/synth_stat.txt
@@ -184,6 +185,11 @@ lane-classes: $(LANE_BUILD)/reports/place_classes.txt
 lane-cts: $(LANE_BUILD)/4_3_cts_fast.odb
 
 lane-groute: $(LANE_BUILD)/5_2_groute_fast.odb
+
+# Hold buffers on the global-route database, by what they serve.
+lane-hold-classes: $(LANE_BUILD)/5_2_groute_fast.odb
+	HOLD_DB=$< HOLD_REPORT=$(LANE_BUILD)/reports/hold_classes.txt \
+	  $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/hold_classes.log scripts/hold_classes.tcl
 
 lane-final: $(LANE_BUILD)/final.gds
 
