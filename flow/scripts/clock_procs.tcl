@@ -108,7 +108,9 @@ proc mean {values} {
 # The gated branches of a clock and its free flops are padded, the earlier side at its root, until
 # every gated branch lies within 10 ps of the free flops. A gated branch is padded right after its
 # gate, where the buffers toggle only while the gate is open. The free flops are padded behind the
-# buffer that the tree builder gives them alone under the root, ahead of the clock gates. HELD, if given, is a gated branch that must not end up after the mean
+# buffer that the tree builder gives them alone under the root, ahead of the clock gates, with a
+# copy of that buffer: a BUFx2 there, driving the 801 free ck_quarter flops' tree, added 25 ps at a
+# step and took 11 more pads on the gated ck_quarter branches. HELD, if given, is a gated branch that must not end up after the mean
 # of the clock's flops: an LVT pad of the earliest other branch then becomes RVT, which adds about
 # 5 ps at SS, against 17 ps for another buffer. Returns the pads by branch.
 proc balance_branches {clock root {held ""}} {
@@ -141,7 +143,7 @@ proc balance_branches {clock root {held ""}} {
     }
     foreach branch $padded {
       if {$branch eq "free"} {
-        dict lappend pads free [insert_root_delay [$free_root getName] Y BUFx2_ASAP7_75t_L $round]
+        dict lappend pads free [insert_root_delay [$free_root getName] Y [[$free_root getMaster] getName] $round]
       } else {
         dict lappend pads $branch [insert_root_delay $branch GCLK BUFx2_ASAP7_75t_L $round]
       }
