@@ -252,6 +252,58 @@ rule. The roots of the top's divided clocks are delayed so that the
 top's flops arrive with the lanes' flops. The delay and skew budgets are given under Timing
 budgets.
 
+Clock gates in the lane
+-----------------------
+
+The lane's synthesis puts an ICG (its SE pin joined to test_mode by the scan stage) in front of
+every group of eight or more flops that share a load enable. Release 2.1 gives the receive path
+such enables, because between training bursts the PHY pins carry live traffic and a free
+receive path would take a new word in every ck_phy cycle. In the workload, beats are on the pins
+in 1.15% of the ck_phy cycles. Each enable is a flop output, or an OR of flop outputs, decided in
+the cycle before the edge that it opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - Registers
+     - Flops
+     - Loaded when
+     - Held while gated
+   * - Receive capture rx_data
+     - 320
+     - pin_valid: a beat is on the pins in this cycle
+     - The last beat. Read only under rx_valid.
+   * - Compare 3:2 counts
+     - 224
+     - rx_valid
+     - The last beat's counts. Read only under the stage valid.
+   * - Compare half sums
+     - 128
+     - The first stage valid
+     - The last beat's sums. Read only under the second stage valid.
+   * - Error counts
+     - 80
+     - The second stage valid, one cycle after it (to load zero), or reset
+     - Zero.
+   * - Gearbox error_previous
+     - 80
+     - count_valid, one cycle after it, or reset
+     - Zero.
+   * - Gearbox pair_sum
+     - 96
+     - count_valid, two cycles after it, or reset
+     - Zero.
+
+The count path must keep exact counts. The gearbox's running sums are read at every ck_half
+edge without a valid, and the accumulator adds the ck_quarter sum at every ck_quarter edge of a
+point, so every register that the gearbox reads must return to zero after a burst and stay
+there. The load window of each stage therefore runs on through the cycles that flush it: the
+error counts load one cycle after the burst, error_previous two and pair_sum three. Reset
+clears these three groups and opens their gates, so that neither a reset inside a burst nor the
+power-on state leaves a count that would be taken again. The ck_half and ck_quarter stages of
+the gearbox run free, since they see only zeros between bursts.
+
 Clock gates in the top
 ----------------------
 

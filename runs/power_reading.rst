@@ -548,4 +548,90 @@ What was not checked
 After the gating
 ----------------
 
-*To be filled in from the release 2.1 sign-off, with the same script and the same tables.*
+The lane of release 2.1 gates the receive capture, the compare stages and the gearbox's ck_phy
+stage (specification, section Clock gates in the lane), and its clock stage balances each gated
+branch against the free flops. We read it with the same script on the lane sign-off runs of
+commit 066f83a (``signoff run signoff/trn_lane.toml --record`` and the same for
+``trn_lane_36g``, on the routed lane of that commit), both SIGNOFF PASS, with the enable taken at
+the read window's capture_load (the inverter after the pin_valid flop, ``_10807_.Y``)::
+
+  python3 scripts/power_by_unit.py build/signoff/trn_lane build/trn_lane/final.v \
+      --enable _10807_.Y ck_phy
+
+  CHECK sum of rows 1.881682 mW, tool 1.881682 mW
+  ENABLE _10807_.Y: high 1.153 % of 88797 cycles of ck_phy (1024 cycles, 512 rising edges)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Lane, workload
+     - 2.0, 32 Gbps (mW)
+     - 2.1, 32 Gbps (mW)
+     - 2.0, 36 Gbps (mW)
+     - 2.1, 36 Gbps (mW)
+   * - Compare stages (registers and logic)
+     - 1.775
+     - 0.030
+     - 2.004
+     - 0.034
+   * - Receive capture
+     - 0.755
+     - 0.100
+     - 0.853
+     - 0.113
+   * - Gearbox, ck_phy stage
+     - 0.241
+     - 0.016
+     - 0.272
+     - 0.017
+   * - Gearbox, ck_half and ck_quarter stages (free)
+     - 0.250
+     - 0.249
+     - 0.282
+     - 0.281
+   * - Clock group: trees, gates and dummy loads of all three clocks
+     - 1.857
+     - 0.728
+     - 2.098
+     - 0.822
+   * - Hold buffers (receive inputs 0.273 and 0.309 of them in 2.1)
+     - 0.284
+     - 0.275
+     - 0.320
+     - 0.311
+   * - Input buffers on phy_rx_data
+     - 0.137
+     - 0.138
+     - 0.155
+     - 0.156
+   * - Everything else
+     - 0.348
+     - 0.347
+     - 0.391
+     - 0.387
+   * - Total (limits: 3.0 and 3.4 mW)
+     - 5.647
+     - 1.882
+     - 6.375
+     - 2.121
+
+The lane draws a third of release 2.0's power at both grades. What is left of the receive
+capture (0.100 mW) is the flops' internal power from their D pins, which follow live traffic
+with the clock stopped. The ck_phy tree falls from 1.295 mW to 0.181 mW with its gated
+branches, since most of its leaves now sit behind gates that open in 1.15% of the cycles.
+
+Three groups now lead, and none of them is changed in this release:
+
+- The gearbox's ck_half stage (0.210 mW) and the ck_half and ck_quarter trees (0.538 mW) run
+  free. The ck_half stage sees only zeros between bursts, so it could be gated like the ck_phy
+  stage, at the price of a second flush window on the slower clock.
+- The 640 hold buffers on the receive inputs (0.273 mW, two a bit) and the 320 input buffers
+  (0.138 mW) follow live traffic whatever the gating. The hold class comes from the early-late
+  gap over the whole tree between the reference register and the capture flop at SS. Moving the
+  capture branch 12 ps ahead of the ck_phy mean would leave about 300 of these bits with one
+  buffer (about 0.13 mW a lane), but it costs about 10 ps of insertion on every clock and hold
+  buffers on 25 to 40 capture-to-compare paths. It is counted from the per-bit slacks of the
+  clock stage and not yet tried in a flow run.
+
+The top's part of this section waits for the top's release 2.1 sign-off.
