@@ -361,3 +361,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - 90,881 um2; one ECO round (78 hold buffers); power 76.0 / 68.9 mW; IR 1.31% / 1.21%; clock slew 29.6 ps; SLVT 15.1%; skew ck_quarter 73.9 / 61.0 ps; 3 h 44 min 29 s on a machine of the slower kind
+   * - Lane of release 2.1, gated receive path (run record Power recovery)
+     - 066f83a
+     - trn_lane and trn_lane_36g SIGNOFF PASS (27 each, power goals included); top not yet routed at release 2.1
+     - 36 Gbps: lane SS +104.4. 32 Gbps: lane SS +145.3
+     - 0
+     - +7.6
+     - 0
+     - 0 (drc)
+     - lane 2,229.4 um2 of cells; power 1.882 / 2.121 mW (5.647 / 6.375 in release 2.0); IR 0.254% / 0.287%; 1,373 hold buffers
