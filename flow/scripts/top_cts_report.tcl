@@ -69,6 +69,7 @@ foreach clock {ck_phy ck_half ck_quarter ck_reg} {
   set arrivals [clock_arrivals $register_pins $clock $corner]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set clock_means $clock $mean
   set min [tcl::mathfunc::min {*}$values]
   set max [tcl::mathfunc::max {*}$values]
   set ports 0
@@ -84,9 +85,80 @@ foreach clock {ck_phy ck_half ck_quarter ck_reg} {
   puts $record [format "  %-10s %6d %8.1f %8.1f %8.1f %8.1f %6d %+14.1f" $clock [llength $values] \
     $min $mean $max [expr {$max - $min}] $ports $spread]
 }
-set sram_arrivals [dict values [clock_arrivals [get_pins {u_map_*.u_sram/clk u_table.u_sram/clk}] ck_quarter $corner]]
-puts $record [format "  SRAM clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_arrivals] \
-  [tcl::mathfunc::max {*}$sram_arrivals]]
+set means [branch_means $corner]
+set line "  ck_quarter branch means:"
+dict for {branch entry} $means {
+  append line [format " %s mean %.1f ps (%d registers, %.1f to %.1f)" $branch {*}$entry]
+}
+puts $record [format "%s, spread %.1f ps" $line [branch_spread $means]]
+
+# SRAM CLOCKS
+# Each SRAM's clock against the ck_quarter register mean and against the registers that launch
+# into its address, write enable, write data and chip enable. The lead is their mean less the
+# SRAM's clock. Hold at the SRAM's inputs is counted below 22 ps, the margin of a gate in series.
+set register_cells {}
+foreach pin $register_pins {
+  dict set register_cells [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set srams {}
+set gates {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master]} {
+    lappend srams $cell
+  } elseif {[string match ICG* $master]} {
+    lappend gates $cell
+  }
+}
+puts $record [format "  %-16s %8s %9s %8s %9s %7s %10s %9s" SRAM clock "from mean" launches "launch" lead \
+  "hold WNS" "under 22"]
+foreach cell $srams {
+  set name [get_full_name $cell]
+  set clock_pin [get_pins $name/clk]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {$pin ne $clock_pin} {
+      lappend inputs $pin
+    }
+  }
+  set launch {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set start_name [get_full_name [$start instance]]
+    if {[dict exists $register_cells $start_name]} {
+      dict set launch $start_name [dict get $register_cells $start_name]
+    }
+  }
+  set launch_arrivals [dict values [clock_arrivals [dict values $launch] ck_quarter $corner]]
+  if {![llength $launch_arrivals]} {
+    error "no ck_quarter register launches into $name"
+  }
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch_arrivals] / [llength $launch_arrivals]}]
+  set arrival [dict get [clock_arrivals [list $clock_pin] ck_quarter $corner] [get_full_name $clock_pin]]
+  # Each search frees the paths of the one before, so the slack is read at once.
+  set hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min] 0] slack]
+  set short [llength [find_timing_paths -to $inputs -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 22]]
+  puts $record [format "  %-16s %8.1f %+9.1f %8d %9.1f %+7.1f %10.1f %5d/%-3d" $name $arrival \
+    [expr {$arrival - [dict get $clock_means ck_quarter]}] [llength $launch_arrivals] $launch_mean \
+    [expr {$launch_mean - $arrival}] $hold $short [llength $inputs]]
+}
+
+# CLOCK GATE ENABLES
+puts $record [format "  %-34s %-22s %-10s %8s %12s %12s" "clock gate" cell clock arrival "enable setup" "enable hold"]
+foreach cell $gates {
+  set name [get_full_name $cell]
+  set enable [get_pins $name/ENA]
+  set clock_pin [get_pins $name/CLK]
+  set clock_name [get_name [lindex [get_property $clock_pin clocks] 0]]
+  set clock [dict get [clock_arrivals [list $clock_pin] $clock_name $corner] [get_full_name $clock_pin]]
+  set row {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -to $enable -path_delay $delay] 0]
+    lappend row [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts $record [format "  %-34s %-22s %-10s %8.1f %12s %12s" $name [get_property $cell ref_name] $clock_name $clock \
+    {*}$row]
+}
 set line "  lane ck_phy pins:"
 foreach pin [lsort -dictionary [dict keys $lane_arrivals]] {
   append line [format " %s %.1f" [regsub {/ck_phy} $pin {}] [dict get $lane_arrivals $pin]]
