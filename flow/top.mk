@@ -89,10 +89,12 @@ $(eval $(call top_stage,3_1_place,flow/scripts/top_place.tcl,$(TOP_BUILD)/2_3_pd
 TOP_LANE_CLOCK_LATENCY ?= $(or $(shell cat $(TOP_LANE_VIEWS)/trn_lane_insertion_slow.txt 2>/dev/null),225)
 TOP_CTS_OPENROAD = TOP_LANE_CLOCK_LATENCY=$(TOP_LANE_CLOCK_LATENCY) $(TOP_OPENROAD)
 TOP_CTS_SCRIPTS = flow/scripts/top_cts.tcl flow/scripts/top_cts_open.tcl flow/scripts/top_cts_hold.tcl flow/scripts/top_clock_slew.tcl \
-                  flow/scripts/top_cts_setup.tcl flow/scripts/top_cts_report.tcl flow/scripts/scan_reorder.tcl
+                  flow/scripts/top_cts_balance.tcl flow/scripts/top_cts_setup.tcl flow/scripts/top_cts_report.tcl \
+                  flow/scripts/scan_reorder.tcl
 
 # Each corner has sessions of its own: the tree is built and balanced at the slow corner, hold is
-# repaired at the fast corner, setup at the slow corner, and each corner is then judged alone.
+# repaired at the fast corner, setup at the slow corner, and each corner is then judged alone. The
+# gated branches of ck_quarter are balanced once more after the slew repair, against both corners.
 $(TOP_BUILD)/stamps/4_1_cts: $(TOP_BUILD)/3_1_place.odb $(TOP_CTS_SCRIPTS) $(TOP_COMMON) top-force
 	$(call top_stamp,$(TOP_DONT_USE) $(TOP_LANE_CLOCK_LATENCY))
 
@@ -106,7 +108,7 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	    CLOCK_SLEW_OUTPUT=$(TOP_BUILD)/cts/4_0_slew_$$pass.odb \
 	    $(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_slew_$$pass.log flow/scripts/top_clock_slew.tcl || exit 1; \
 	done
-	cp $(TOP_BUILD)/cts/4_0_slew_5.odb $(TOP_BUILD)/cts/4_0_slew.odb
+	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_balance.log flow/scripts/top_cts_balance.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_hold.log flow/scripts/top_cts_hold.tcl
 	$(TOP_CTS_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_setup.log flow/scripts/top_cts_setup.tcl
 	for corner in slow fast; do \

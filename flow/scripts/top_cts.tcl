@@ -18,41 +18,9 @@ proc pin_x {iterm} {
   return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-proc driven_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] drives no net"
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# A new clock buffer on a net, which takes over the given loads.
-proc clock_buffer {net loads cell x y name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block ${name}_output]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+# The pin that a clock buffer or a clock gate takes its clock on.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
 }
 
 proc pin_names {iterms} {
@@ -135,11 +103,46 @@ set tap_buffer [clock_buffer $climb [concat $root_inputs $mux_inputs] $trunk_cel
 lappend trunk_nets [driven_net $tap_buffer]
 lappend trunk_buffers $tap_buffer
 
+# CK_QUARTER CLOCK GATES
+# Each SRAM's clock passes a gate of its own on ck_quarter, with the SRAM alone behind it. Any
+# other gate on ck_quarter clocks a group of registers (the search engine's data path).
+set quarter_net [driven_net $quarter_gate]
+set sram_clocks {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set gate [net_driver [$iterm getNet]]
+  if {$gate eq "NULL" || ![is_clock_gate $gate] || [[$gate findITerm CLK] getNet] ne $quarter_net ||
+      [llength [net_loads [$iterm getNet]]] != 1} {
+    error "[$inst getName]/clk is not alone behind a clock gate on ck_quarter"
+  }
+  lappend sram_clocks $iterm
+  lappend sram_gates $gate
+}
+set register_gates {}
+foreach iterm [net_loads $quarter_net] {
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst] && $inst ni $sram_gates} {
+    lappend register_gates $inst
+  }
+}
+puts "Clock gates on ck_quarter: [llength $sram_gates] SRAM gates, register gates\
+  [lmap gate $register_gates {$gate getName}]"
+
+# The roots and the register gates sit at the middle of the ck_quarter registers, those behind
+# the register gates included.
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
-foreach iterm [[$block findNet ck_quarter] getITerms] {
-  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+foreach net [concat [list $quarter_net] [lmap gate $register_gates {driven_net $gate}]] {
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -150,7 +153,7 @@ set root_x [expr {$sum_x / $sinks / $dbu}]
 set root_y [expr {$sum_y / $sinks / $dbu}]
 puts [format "Top roots at %.1f %.1f um, the middle of %d ck_quarter registers" $root_x $root_y $sinks]
 set offset 0.0
-foreach root $roots {
+foreach root [concat $roots $register_gates] {
   $root setLocation [expr {round(($root_x + $offset) * $dbu)}] [expr {round($root_y * $dbu)}]
   $root setPlacementStatus PLACED
   set offset [expr {$offset + 2.0}]
@@ -173,7 +176,7 @@ detailed_placement
 foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
 }
-foreach root $roots {
+foreach root [concat $roots $register_gates] {
   $root setPlacementStatus FIRM
 }
 
@@ -187,19 +190,13 @@ set reg_buffer [clock_buffer $reg_net [net_loads $reg_net] $trunk_cell \
   clock_reg_port]
 lappend trunk_buffers $reg_buffer
 
-# SRAM CLOCKS
+# GATES OFF THE TREE
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins leave ck_quarter for the tree and are hung on it afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    if {[[$iterm getNet] getName] ne "ck_quarter"} {
-      error "[$inst getName]/clk is not on ck_quarter"
-    }
-    $iterm disconnect
-    lappend sram_clocks $iterm
-  }
+# registers, and would take every gate as a leaf of ck_quarter. The gates leave ck_quarter for the
+# tree and are hung on it afterwards: the register gates at its root, each SRAM gate on a branch of
+# its own.
+foreach gate [concat $sram_gates $register_gates] {
+  [$gate findITerm CLK] disconnect
 }
 
 # TREES
@@ -228,6 +225,7 @@ foreach root $roots {
   }
 }
 lappend tree_roots [$block findNet ck_reg_root]
+lappend tree_roots {*}[lmap gate $register_gates {driven_net $gate}]
 set clock_nets {}
 foreach net $tree_roots {
   lappend clock_nets {*}[clock_nets_from $net]
@@ -237,13 +235,20 @@ puts "Clock tree nets: $clock_nets"
 set before_tree [llength [$block getInsts]]
 # The tree's buffers are placed where the tree wants them and legalized afterwards: with the
 # builder's own avoidance of the lanes and maps, level-5 buffers stayed near the middle of the band
-# and drove leaves 200 um away (135 ps of ck_quarter skew at SS). The builder also picks its own
-# leaf clusters: with at most 20 sinks in 30 um, the map controls' registers in the strip below
-# the maps kept 100 ps of skew, and 72 ps without those limits. Leaves left slow are split by the
-# clock slew pass that follows.
+# and drove leaves 200 um away (135 ps of ck_quarter skew at SS). With the search engine's data
+# path on a tree of its own, the free ck_quarter registers are 1,806, spread over the whole band,
+# and the builder's own leaf clusters (10 sinks in 50 um) left them 74.5 ps of skew at SS, with
+# the registers at the middle of the band on leaves that ended 130 ps after their buffers. With
+# at most 16 sinks in 30 um the skew was 41.6 ps, and with 20 it was 75 ps again. Leaves left slow
+# are split by the clock slew pass that follows.
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $trunk_cell -root_buf $trunk_cell \
-  -sink_clustering_enable -apply_ndr none -no_obstruction_aware
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none \
+  -no_obstruction_aware
 set tree_cells [expr {[llength [$block getInsts]] - $before_tree}]
+set free_roots [net_loads $quarter_net]
+foreach gate $register_gates {
+  [$gate findITerm CLK] connect $quarter_net
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -255,84 +260,22 @@ proc domain_mean {clock} {
 }
 set register_pins [register_clock_pins]
 
-# SRAM BRANCHES
-# The SRAMs stand at the far ends of the band, where no tree net arrives early enough to feed them
-# through the wire that they need. Each gets a branch of its own from the ck_quarter gate: repeaters
-# at most 80 um apart along the way, then small buffers ahead of the last repeater until the SRAM
-# arrives 40 ps ahead of the mean of the ck_quarter registers. The SRAM inputs need 50 ps of hold,
-# which the early clock gives them without hold buffers, and their 3.76 ns paths can spare it.
-proc pin_arrival {iterm clock} {
-  sta::worst_slack_cmd max
-  set latency [clock_latency [get_pins [pin_names [list $iterm]]] $clock slow]
-  if {![llength $latency]} {
-    error "$clock does not reach [pin_names [list $iterm]]"
-  }
-  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
-}
-
-set sram_target [expr {[domain_mean ck_quarter] - 40.0}]
-lassign [$quarter_gate getLocation] gate_x gate_y
-set gate_x [expr {double($gate_x) / $dbu}]
-set gate_y [expr {double($gate_y) / $dbu + 1.0}]
-set sram_root [clock_buffer [driven_net $quarter_gate] {} $trunk_cell $gate_x $gate_y clock_sram_root]
-set sram_buffers [list $sram_root]
-set sram_last {}
-foreach iterm $sram_clocks {
-  set name [regsub -all {\.} [[$iterm getInst] getName] _]
-  lassign [$iterm getAvgXY] found sram_x sram_y
-  set end_x [expr {double($sram_x) / $dbu - 3.0}]
-  set end_y [expr {double($sram_y) / $dbu}]
-  set stages [expr {max(1, int(ceil((abs($end_x - $gate_x) + abs($end_y - $gate_y)) / 80.0)))}]
-  set net [driven_net $sram_root]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$gate_x + ($end_x - $gate_x) * $stage / $stages}]
-    set y [expr {$gate_y + ($end_y - $gate_y) * $stage / $stages}]
-    set buffer [clock_buffer $net {} $trunk_cell $x $y clock_${name}_$stage]
-    lappend sram_buffers $buffer
-    set net [driven_net $buffer]
-  }
-  $iterm connect $net
-  lappend sram_last $buffer
-}
-estimate_parasitics -placement
-
-set sram_delays {}
-set steps [lrepeat [llength $sram_clocks] 0.0]
-for {set pass 0} {$pass < 6} {incr pass} {
-  set arrivals [lmap iterm $sram_clocks {pin_arrival $iterm ck_quarter}]
-  set batches {}
-  foreach iterm $sram_clocks last $sram_last step $steps arrival $arrivals {
-    set shortfall [expr {$sram_target - $arrival}]
-    set batch 0
-    if {$shortfall > $step / 2} {
-      set batch [expr {$step > 0.0 ? max(1, round($shortfall / $step)) : 1}]
-    }
-    lassign [$last getLocation] x y
-    for {set index 0} {$index < $batch} {incr index} {
-      set input [$last findITerm A]
-      lappend sram_delays [clock_buffer [$input getNet] [list $input] $delay_cell \
-        [expr {double($x) / $dbu - 1.0 - 0.5 * $index}] [expr {double($y) / $dbu + 0.27}] \
-        clock_delay_[regsub -all {\.} [[$iterm getInst] getName] _]_${pass}_$index]
-    }
-    lappend batches $batch
-  }
-  if {[tcl::mathop::+ {*}$batches] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  set steps [lmap iterm $sram_clocks arrival $arrivals batch $batches step $steps {
-    expr {$batch ? ([pin_arrival $iterm ck_quarter] - $arrival) / $batch : $step}
-  }]
-}
-foreach iterm $sram_clocks {
-  puts [format "%s/clk %+.1f ps from its target" [[$iterm getInst] getName] \
-    [expr {[pin_arrival $iterm ck_quarter] - $sram_target}]]
-}
+# GATED REGISTERS
+# The tree builder does not balance a gated tree against ck_quarter. The earlier of the free
+# registers and each register gate's registers is padded at its root until their means lie within
+# 10 ps at SS. The clock stage's balance session settles them at SS and FF after the slew repair.
+set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+               BUFx12f_ASAP7_75t_L}
+set branch_start [branch_means slow]
+set branch_buffers [balance_branches slow $pad_cells 10.0]
 
 # ROOT DELAYS
 # The top's registers must arrive with the lanes' registers: at the lane pin plus the lane's own
 # insertion, which these lane views don't hold. Each root is delayed by a chain of small buffers
-# at its input until its registers' mean reaches that point.
+# at its input until its registers' mean reaches that point. The ck_quarter chain stands behind
+# the gate, ahead of the register trees alone, so that the SRAM branches start that much earlier
+# and every SRAM can be padded to its lead. Ahead of the gate, maps 0 and 7 came 28 ps late in
+# release 2.0 and 65 ps late with the SRAM gates in their branches.
 set lane_arrivals [dict values [clock_arrivals [lmap iterm $lane_pins {get_pins [pin_names $iterm]}] ck_phy slow]]
 set lane_pin_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
 set target [expr {$lane_pin_mean + $::env(TOP_LANE_CLOCK_LATENCY)}]
@@ -344,11 +287,18 @@ puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps
 # after the target at SS, which the command outputs' hold at SS can spare.
 set phy_offset 25.0
 
+# Behind the ck_quarter gate the register trees get a root buffer of their own, which the chain
+# then stands ahead of. A first delay buffer straight at their heads also took the gate's load
+# off, so its step misled the chain, which overshot the target by 34 ps.
+lassign [$quarter_gate getLocation] x y
+set register_root [clock_buffer $quarter_net [net_loads $quarter_net] $trunk_cell \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}] clock_quarter_registers]
+
 set delay_buffers {}
 foreach {clock root loads} [list \
     ck_phy $phy_root [concat [list [$phy_root findITerm A]] $mux_inputs] \
     ck_half $half_gate [list [$half_gate findITerm CLK]] \
-    ck_quarter $quarter_gate [list [$quarter_gate findITerm CLK]]] {
+    ck_quarter $quarter_gate [list [$register_root findITerm A]]] {
   lassign [$root getLocation] root_x root_y
   set clock_target [expr {$target + ($clock eq "ck_phy" ? $phy_offset : 0.0)}]
   set mean [domain_mean $clock]
@@ -378,14 +328,126 @@ foreach {clock root loads} [list \
   puts [format "%-10s %2d delay buffers, mean %.1f ps" $clock $count $mean]
 }
 
+# The chains are legalized before the SRAMs' target is taken from the register mean: the ck_quarter
+# chain moved its registers by 18 ps when it was legalized only at the end.
+detailed_placement
+estimate_parasitics -placement
+foreach clock {ck_phy ck_half ck_quarter} {
+  puts [format "%-10s mean %.1f ps after legalization" $clock [domain_mean $clock]]
+}
+
+# SRAM BRANCHES
+# The SRAMs stand at the far ends of the band, where no tree net arrives early enough to feed them
+# through the wire that they need. Each gets a branch of its own from the ck_quarter gate: its clock
+# gate in the place of the first repeater, repeaters at most 80 um apart along the rest of the way,
+# then small buffers ahead of the last stage until the SRAM arrives 40 ps ahead of the mean of the
+# ck_quarter registers. The SRAM inputs need 50 ps of hold, which the early clock gives them
+# without hold buffers, and their 3.76 ns paths can spare it.
+proc pin_arrival {iterm clock} {
+  sta::worst_slack_cmd max
+  set latency [clock_latency [get_pins [pin_names [list $iterm]]] $clock slow]
+  if {![llength $latency]} {
+    error "$clock does not reach [pin_names [list $iterm]]"
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
+}
+
+# The RTL's ICGx2 is about 58 ps slower than the BUFx12f repeater at SS on the first stage's load
+# (22 ps at FF), and maps 0, 1, 6 and 7 have no padding to give back. The gate becomes an ICGx8DC
+# of the repeater's Vt, within 2 ps of the repeater at SS and FF, so the branch keeps its arrival
+# and its lead at both corners.
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+
+# On the one root net of release 2.0, the nine gates' clock pins (5.7 fF each, 2.3 fF for a
+# repeater) doubled the wire delay to the far gates, to 65 ps with a slew of 200 ps at SS. Each
+# branch therefore has a root buffer of its own beside the common root.
+set sram_target [expr {[domain_mean ck_quarter] - 40.0}]
+lassign [$quarter_gate getLocation] gate_x gate_y
+set gate_x [expr {double($gate_x) / $dbu}]
+set gate_y [expr {double($gate_y) / $dbu + 1.0}]
+set sram_root [clock_buffer $quarter_net {} $trunk_cell $gate_x $gate_y clock_sram_root]
+set sram_buffers [list $sram_root]
+set sram_last {}
+set sram_stages {}
+foreach iterm $sram_clocks gate $sram_gates {
+  set name [regsub -all {\.} [[$iterm getInst] getName] _]
+  lassign [$iterm getAvgXY] found sram_x sram_y
+  set end_x [expr {double($sram_x) / $dbu - 3.0}]
+  set end_y [expr {double($sram_y) / $dbu}]
+  set stages [expr {max(1, int(ceil((abs($end_x - $gate_x) + abs($end_y - $gate_y)) / 80.0)))}]
+  set branch_root [clock_buffer [driven_net $sram_root] {} $trunk_cell $gate_x \
+    [expr {$gate_y + 0.27 * (1 + [llength $sram_stages])}] clock_${name}_root]
+  lappend sram_buffers $branch_root
+  set net [driven_net $branch_root]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$gate_x + ($end_x - $gate_x) * $stage / $stages}]
+    set y [expr {$gate_y + ($end_y - $gate_y) * $stage / $stages}]
+    if {$stage == 1} {
+      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+      [$gate findITerm CLK] connect $net
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      set last $gate
+    } else {
+      set last [clock_buffer $net [list $iterm] $trunk_cell $x $y clock_${name}_$stage]
+      lappend sram_buffers $last
+    }
+    set net [driven_net $last]
+  }
+  lappend sram_last $last
+  lappend sram_stages $stages
+}
+estimate_parasitics -placement
+
+set sram_delays {}
+set steps [lrepeat [llength $sram_clocks] 0.0]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set arrivals [lmap iterm $sram_clocks {pin_arrival $iterm ck_quarter}]
+  set batches {}
+  foreach iterm $sram_clocks last $sram_last step $steps arrival $arrivals {
+    set shortfall [expr {$sram_target - $arrival}]
+    set batch 0
+    if {$shortfall > $step / 2} {
+      set batch [expr {$step > 0.0 ? max(1, round($shortfall / $step)) : 1}]
+    }
+    lassign [$last getLocation] x y
+    for {set index 0} {$index < $batch} {incr index} {
+      set input [clock_input $last]
+      lappend sram_delays [clock_buffer [$input getNet] [list $input] $delay_cell \
+        [expr {double($x) / $dbu - 1.0 - 0.5 * $index}] [expr {double($y) / $dbu + 0.27}] \
+        clock_delay_[regsub -all {\.} [[$iterm getInst] getName] _]_${pass}_$index]
+    }
+    lappend batches $batch
+  }
+  if {[tcl::mathop::+ {*}$batches] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set steps [lmap iterm $sram_clocks arrival $arrivals batch $batches step $steps {
+    expr {$batch ? ([pin_arrival $iterm ck_quarter] - $arrival) / $batch : $step}
+  }]
+}
+foreach iterm $sram_clocks {
+  puts [format "%s/clk %+.1f ps from its target" [[$iterm getInst] getName] \
+    [expr {[pin_arrival $iterm ck_quarter] - $sram_target}]]
+}
+
 # SCAN ORDER
 # The chains keep their flops and ports, and flops on one leaf net now follow each other.
 source flow/scripts/scan_reorder.tcl
 reorder_scan_chains 32 4 $build/reports/scan_chains.txt
 
 # LEGALIZATION
+# The SRAM branches and the legalizer move the branches by a few ps, so their balance is checked
+# once more.
 detailed_placement
 estimate_parasitics -placement
+set touch_up [balance_branches slow $pad_cells 10.0]
+if {[llength $touch_up]} {
+  lappend branch_buffers {*}$touch_up
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # TREE RECORD
 # The slow corner's figures are kept for the repair and the report, which read them with the fast
@@ -402,9 +464,19 @@ puts $record [format "  trunk and port buffers %d (%s), clock tree cells %d, SRA
   [llength $delay_buffers] $delay_cell]
 puts $record [format "  lane pin mean %.1f ps, top register target %.1f ps (TOP_LANE_CLOCK_LATENCY %s ps)" \
   $lane_pin_mean $target $::env(TOP_LANE_CLOCK_LATENCY)]
-foreach iterm $sram_clocks {
-  puts $record [format "  %-18s clock %+6.1f ps from the ck_quarter register mean" \
-    [[$iterm getInst] getName] [expr {[pin_arrival $iterm ck_quarter] - [domain_mean ck_quarter]}]]
+set quarter_mean [domain_mean ck_quarter]
+foreach iterm $sram_clocks gate $sram_gates stages $sram_stages {
+  puts $record [format "  %-18s clock %+6.1f ps from the ck_quarter register mean, gate %s, %d stages" \
+    [[$iterm getInst] getName] [expr {[pin_arrival $iterm ck_quarter] - $quarter_mean}] \
+    [[$gate getMaster] getName] $stages]
 }
+foreach {label means} [list "before padding" $branch_start "after padding" [branch_means slow]] {
+  set line "  ck_quarter branch means $label:"
+  dict for {branch entry} $means {
+    append line [format " %s mean %.1f ps (%d registers, %.1f to %.1f)" $branch {*}$entry]
+  }
+  puts $record [format "%s, spread %.1f ps" $line [branch_spread $means]]
+}
+puts $record "  branch delay buffers: [lmap buffer $branch_buffers {[$buffer getMaster] getName}]"
 puts $record "  cells added by the clock stage before repair: $added"
 close $record
