@@ -370,3 +370,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - lane 2,229.4 um2 of cells; power 1.882 / 2.121 mW (5.647 / 6.375 in release 2.0); IR 0.254% / 0.287%; 1,373 hold buffers
+   * - Top of release 2.1, global route (run record Power recovery)
+     - d5348c2
+     - top global route; stopped before detailed route
+     - 36 Gbps at SS: ck_phy +112.5, ck_half +64.7, ck_quarter +147.2
+     - 0
+     - -63.5 before repair (3,016 hold buffers)
+     - 30 (M4)
+     - 
+     - 30,182 cells; top registers about 30 ps later against the lanes than in release 2.0

@@ -143,10 +143,98 @@ Top
 
 The top's SRAM clocks are gated by their chip enables (instances ``u_map_N.u_clock_gate`` and
 ``u_table.u_clock_gate``) and the search's 3,780 data-path registers by running or a waiting
-channel (``u_search.u_data_gate``). The locked bench passes, the top's mutants caught 29 of 30
-and 20 of 20, and the search still takes 270 ck_quarter cycles. The top's clock stage for these
-gates (PR-6, PR-7) is being written: a first version puts each SRAM's gate in place of the first
-repeater at the root of its branch and balances the search's gated branch against the free
-ck_quarter registers (spread 1.3 ps after padding, SRAMs 44 to 60 ps ahead of the register mean
-at SS, on the release 2.0 lane views). The top has not been routed or signed off at release 2.1
-yet, so the top's power, IR drop and timing are open.
+channel (``u_search.u_data_gate``), while the search's 153 registers with a reset stay on the
+free ck_quarter. The locked bench passes, the top's mutants caught 29 of 30 and 20 of 20 (one
+survivor in the lane's sweep sequencer, lane 7), and the search still takes 270 ck_quarter
+cycles. In the workload a map's ce is high in 2.34% of the ck_quarter cycles and the table's in
+1.15%, while each SRAM view charged 0.715 mW for its clock edges in release 2.0.
+
+The top's clock stage (PR-6, PR-7) puts each SRAM's gate in place of the first repeater at the
+root of its branch, as an ICGx8DC to match the repeater's drive, drives the search's gate from
+the ck_quarter root, and pads the earlier of the gated search branch and the free ck_quarter
+registers, first on placement estimates and then at SS and FF in sessions of their own. Its
+report now gives each SRAM's clock against the mean of its launch registers, and each clock
+gate's enable setup and hold. On the routed lane of 066f83a (lane insertion 223.7 ps at SS), the
+top's clock stage at d5348c2 read, on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Top clock stage, d5348c2
+     - SS
+     - FF
+   * - ck_quarter skew over 5,586 registers
+     - 54.6 ps
+     - 43.9 ps
+   * - Search branch against the free ck_quarter registers
+     - +12.5 ps
+     - -9.1 ps
+   * - SRAM clocks ahead of the ck_quarter register mean
+     - 54.2 to 71.3 ps
+     - 23.7 to 40.6 ps
+   * - SRAM clocks ahead of their launch registers
+     - 33.9 to 67.5 ps
+     - 22.7 to 47.5 ps
+   * - Worst SRAM input hold before routing
+     - +51.6 ps
+     - +10.0 ps
+   * - Worst enable setup of the SRAM gates and the search gate
+     - 2,171 ps
+     - 
+   * - Setup WNS (ck_phy / ck_half / ck_quarter), 36 Gbps
+     - +151.3 / +144.1 / +159.1 ps
+     - 
+   * - Hold buffers added at FF in the stage
+     - 
+     - 575
+
+The search branch ends 12.5 ps after the free registers at SS, 2.5 ps outside the 10 ps that the
+plan asks for, because the stage balances at SS and at FF with one set of buffers and the two
+corners pull in opposite directions. Before routing, 350 of the 1,104 map input pins have less
+than 22 ps of hold at FF (696 in release 2.0 after routing), and 28 of the table's 36.
+
+Global route of the top, d5348c2
+--------------------------------
+
+``make build/trn_top/5_2_groute_fast.odb`` on the placed top of d5348c2, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top after global route
+     - Release 2.0 (clean run)
+     - Release 2.1 (d5348c2)
+   * - Setup at SS, ck_phy / ck_half / ck_quarter, 36 Gbps
+     - +92.4 / +82.3 / +56.3 ps
+     - +112.5 / +64.7 / +147.2 ps
+   * - Worst hold at FF before repair
+     - -24.3 ps (u_search.fail_work[2] SI)
+     - -63.5 ps (u_map_ctl_3.ram_wd[107] D)
+   * - Hold buffers inserted at FF
+     - 1,205
+     - 3,016
+   * - Global-route overflow (slow session)
+     - 0
+     - 30 (29 on M4, 1 on M6)
+   * - Cells after the fast session
+     - 27,995
+     - 30,182
+
+Two faults stop the top here, short of detailed routing:
+
+- The top's registers arrive about 30 ps later against the lanes than in release 2.0. With the
+  same lane-pin mean (213.9 against 213.6 ps), the top's ck_phy registers read a mean of 468.1 ps
+  at SS against 439.8 ps, and its ck_quarter registers 475.3 ps against 413.6 ps at SS and
+  281.2 ps against 252.1 ps at FF. The lane's map_data launches on the lane's ck_quarter, so the
+  map controls' write buffers, which capture it, lose that much hold at FF: 3,016 hold buffers
+  where release 2.0 needed 1,205. The stage's padding of the free ck_quarter registers against
+  the search branch, and the SRAM gates now hanging at the ck_quarter root, are the first
+  suspects; the root-delay target (437.6 ps for 223.7 ps of lane insertion) was not meant to
+  be passed by 30 ps.
+- Global route overflows by 30 on M4, where release 2.0 had none.
+
+Neither is fixed in this record. The next run takes the top's clock stage back to release 2.0's
+arrivals against the lanes before it is routed, and reads the congestion map of the M4
+overflow. The top's power, IR drop and sign-off at release 2.1 remain open until then.
