@@ -287,12 +287,17 @@ puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps
 # after the target at SS, which the command outputs' hold at SS can spare.
 set phy_offset 25.0
 
-# Behind the ck_quarter gate the register trees get a root buffer of their own, which the chain
-# then stands ahead of. A first delay buffer straight at their heads also took the gate's load
-# off, so its step misled the chain, which overshot the target by 34 ps.
-lassign [$quarter_gate getLocation] x y
-set register_root [clock_buffer $quarter_net [net_loads $quarter_net] $trunk_cell \
-  [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}] clock_quarter_registers]
+# Behind the ck_quarter gate the register trees and the SRAM branches get a root buffer each, and
+# the chain stands ahead of the registers' root. A first delay buffer straight at the registers'
+# heads also took load off the gate, so its step misled the chain, which overshot the target by
+# 34 ps. The SRAM root is in place before the chain is sized, because its load on the gate, added
+# later, put every register 12 ps after the target.
+lassign [$quarter_gate getLocation] gate_x gate_y
+set gate_x [expr {double($gate_x) / $dbu}]
+set gate_y [expr {double($gate_y) / $dbu + 1.0}]
+set register_root [clock_buffer $quarter_net [net_loads $quarter_net] $trunk_cell $gate_x $gate_y \
+  clock_quarter_registers]
+set sram_root [clock_buffer $quarter_net {} $trunk_cell $gate_x $gate_y clock_sram_root]
 
 set delay_buffers {}
 foreach {clock root loads} [list \
@@ -328,8 +333,7 @@ foreach {clock root loads} [list \
   puts [format "%-10s %2d delay buffers, mean %.1f ps" $clock $count $mean]
 }
 
-# The chains are legalized before the SRAMs' target is taken from the register mean: the ck_quarter
-# chain moved its registers by 18 ps when it was legalized only at the end.
+# The chains are legalized before the SRAMs' target is taken from the register mean.
 detailed_placement
 estimate_parasitics -placement
 foreach clock {ck_phy ck_half ck_quarter} {
@@ -362,10 +366,6 @@ set sram_gate_cell ICGx8DC_ASAP7_75t_L
 # repeater) doubled the wire delay to the far gates, to 65 ps with a slew of 200 ps at SS. Each
 # branch therefore has a root buffer of its own beside the common root.
 set sram_target [expr {[domain_mean ck_quarter] - 40.0}]
-lassign [$quarter_gate getLocation] gate_x gate_y
-set gate_x [expr {double($gate_x) / $dbu}]
-set gate_y [expr {double($gate_y) / $dbu + 1.0}]
-set sram_root [clock_buffer $quarter_net {} $trunk_cell $gate_x $gate_y clock_sram_root]
 set sram_buffers [list $sram_root]
 set sram_last {}
 set sram_stages {}
@@ -397,6 +397,10 @@ foreach iterm $sram_clocks gate $sram_gates {
   lappend sram_last $last
   lappend sram_stages $stages
 }
+
+# The branches are legalized at every pass, because the table's padding beside the roots, legalized
+# only at the end, came out 16 ps late.
+detailed_placement
 estimate_parasitics -placement
 
 set sram_delays {}
@@ -422,6 +426,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {[tcl::mathop::+ {*}$batches] == 0} {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
   set steps [lmap iterm $sram_clocks arrival $arrivals batch $batches step $steps {
     expr {$batch ? ([pin_arrival $iterm ck_quarter] - $arrival) / $batch : $step}
