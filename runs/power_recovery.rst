@@ -235,6 +235,20 @@ Two faults stop the top here, short of detailed routing:
   be passed by 30 ps.
 - Global route overflows by 30 on M4, where release 2.0 had none.
 
-Neither is fixed in this record. The next run takes the top's clock stage back to release 2.0's
-arrivals against the lanes before it is routed, and reads the congestion map of the M4
-overflow. The top's power, IR drop and sign-off at release 2.1 remain open until then.
+The first is traced in the clock stage of 424ed3b. The SRAM branches' root buffer, added on the
+ck_quarter gate after the register trees' root chain had met its target, loaded the gate and put
+every ck_quarter register 12 ps after the target at SS, and a first delay buffer straight at the
+register trees' heads took load off the gate and misled the chain, which overshot by 34 ps. The
+register trees now get a root buffer of their own behind the gate, the SRAM root stands before
+the chain is sized, and the branches are legalized at every padding pass. On the release 2.0
+lane views, that stage read a ck_quarter register mean of 438.0 ps at SS against the lanes'
+425.9 ps (459.6 ps before the fix) and 314 hold buffers at FF, with the SRAMs 21.6 to 46.8 ps
+ahead of their launch registers at FF.
+
+On the signed-off lane, the clock stage of 8effd3f (which carries 424ed3b) read at SS a
+ck_quarter register mean of 458.2 ps (475.3 ps at d5348c2, 413.6 ps in release 2.0) against a
+target of 437.6 ps, 271.6 ps at FF (281.2 and 252.1 ps), the top's ck_phy registers still at
+467.3 ps, 359 hold buffers at FF in the stage (575 at d5348c2), setup WNS at SS of +142.1 ps or
+better, and the SRAMs 23.2 to 61.1 ps ahead of their launch registers. The registers are still
+about 20 ps after the target at SS, so the fault is narrowed, not closed. The top has not been
+routed with this stage, and the M4 overflow has not been read on a congestion map. The top's power, IR drop and sign-off at release 2.1 remain open.
