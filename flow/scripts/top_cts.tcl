@@ -287,6 +287,13 @@ puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps
 # after the target at SS, which the command outputs' hold at SS can spare.
 set phy_offset 25.0
 
+# The lanes' map writes into the map controls are hold paths at FF. With the ck_quarter registers
+# 12 ps after the target at SS (12 ps before the lanes' registers at FF), global route put 1,941
+# hold buffers at FF, most of them on those writes, against 1,205 in release 2.0, whose ck_quarter
+# registers stood 12 ps before the target. They are set 15 ps before it, which the reset paths
+# from ck_phy into ck_quarter (setup +42.5 ps at SS at global route) can spare.
+set quarter_offset -15.0
+
 # Behind the ck_quarter gate the register trees and the SRAM branches get a root buffer each, and
 # the chain stands ahead of the registers' root. A first delay buffer straight at the registers'
 # heads also took load off the gate, so its step misled the chain, which overshot the target by
@@ -305,7 +312,7 @@ foreach {clock root loads} [list \
     ck_half $half_gate [list [$half_gate findITerm CLK]] \
     ck_quarter $quarter_gate [list [$register_root findITerm A]]] {
   lassign [$root getLocation] root_x root_y
-  set clock_target [expr {$target + ($clock eq "ck_phy" ? $phy_offset : 0.0)}]
+  set clock_target [expr {$target + [dict get [list ck_phy $phy_offset ck_half 0.0 ck_quarter $quarter_offset] $clock]}]
   set mean [domain_mean $clock]
   set step 0.0
   set count 0
