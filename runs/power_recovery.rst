@@ -251,4 +251,13 @@ target of 437.6 ps, 271.6 ps at FF (281.2 and 252.1 ps), the top's ck_phy regist
 467.3 ps, 359 hold buffers at FF in the stage (575 at d5348c2), setup WNS at SS of +142.1 ps or
 better, and the SRAMs 23.2 to 61.1 ps ahead of their launch registers. The registers are still
 about 20 ps after the target at SS, so the fault is narrowed, not closed. The top has not been
-routed with this stage, and the M4 overflow has not been read on a congestion map. The top's power, IR drop and sign-off at release 2.1 remain open.
+routed with this stage, and the M4 overflow has not been read on a congestion map.
+
+The clock stage of f5973c3 then sets the ck_quarter registers 15 ps before the lanes' target at
+SS. Read only on the release 2.0 lane views, in a build of its own through the four global-route
+sessions, it took the hold buffers of the first fast global-route session from 1,941 to 315, with
+setup at SS of +13.6 ps on ck_half and +30.3 ps on ck_quarter (the reset rst_n into the slot and
+ck_quarter registers binds), the search branch 11.8 ps from the free registers at SS and 9.9 ps
+at FF, and an overflow of 26 at the first global route (22 on M6). The same build read a clock
+pin slew of up to 128.7 ps at TT at the SRAM gates' clock pins on global-route estimates, which
+the flow's slew check does not look at. None of this is measured on the signed-off lane yet. The top's power, IR drop and sign-off at release 2.1 remain open.
