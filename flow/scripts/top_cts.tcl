@@ -370,8 +370,10 @@ proc pin_arrival {iterm clock} {
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 
 # On the one root net of release 2.0, the nine gates' clock pins (5.7 fF each, 2.3 fF for a
-# repeater) doubled the wire delay to the far gates, to 65 ps with a slew of 200 ps at SS. Each
-# branch therefore has a root buffer of its own beside the common root.
+# repeater) doubled the wire delay to the far gates, to 65 ps with a slew of 200 ps at SS. With the
+# gate in the place of the first repeater, the wire from its branch root still gave its clock pin a
+# slew of 129 ps at TT. Each gate therefore stands beside the common root as the root of its own
+# branch, and drives the repeaters at most 80 um apart along the rest of the way.
 set sram_target [expr {[domain_mean ck_quarter] - 40.0}]
 set sram_buffers [list $sram_root]
 set sram_last {}
@@ -382,23 +384,18 @@ foreach iterm $sram_clocks gate $sram_gates {
   set end_x [expr {double($sram_x) / $dbu - 3.0}]
   set end_y [expr {double($sram_y) / $dbu}]
   set stages [expr {max(1, int(ceil((abs($end_x - $gate_x) + abs($end_y - $gate_y)) / 80.0)))}]
-  set branch_root [clock_buffer [driven_net $sram_root] {} $trunk_cell $gate_x \
-    [expr {$gate_y + 0.27 * (1 + [llength $sram_stages])}] clock_${name}_root]
-  lappend sram_buffers $branch_root
-  set net [driven_net $branch_root]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  [$gate findITerm CLK] connect [driven_net $sram_root]
+  $gate setLocation [expr {round($gate_x * $dbu)}] \
+    [expr {round(($gate_y + 0.27 * (1 + [llength $sram_stages])) * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set last $gate
+  set net [driven_net $gate]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$gate_x + ($end_x - $gate_x) * $stage / $stages}]
     set y [expr {$gate_y + ($end_y - $gate_y) * $stage / $stages}]
-    if {$stage == 1} {
-      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
-      [$gate findITerm CLK] connect $net
-      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $gate setPlacementStatus PLACED
-      set last $gate
-    } else {
-      set last [clock_buffer $net [list $iterm] $trunk_cell $x $y clock_${name}_$stage]
-      lappend sram_buffers $last
-    }
+    set last [clock_buffer $net [list $iterm] $trunk_cell $x $y clock_${name}_$stage]
+    lappend sram_buffers $last
     set net [driven_net $last]
   }
   lappend sram_last $last
