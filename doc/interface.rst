@@ -162,7 +162,7 @@ Controller and register edge (top)
      - ck_reg
      - 5.5 ns
      - 0
-     - Read data, stable while reg_ack is high after a read.
+     - Read data, stable while reg_ack is high after a read, and free at other times.
    * - rst_phy_n
      - in
      - 1
@@ -545,7 +545,8 @@ Valid
   several cycles gives one handshake per request, and a ready while valid is low has no effect.
 - Two handshakes of one channel are at least max(SPACING, WINDOW) ck_half cycles apart. After a
   reset the spacing counts as met.
-- The count of handshakes since the last refresh is cleared while ctl_refresh[c] is high.
+- The count of handshakes since the last refresh is cleared while ctl_refresh[c] is high, and a
+  handshake at an edge at which ctl_refresh[c] is high is not counted.
 - ctl_slot_valid[c] does not rise during a refresh. A valid that was high before the refresh
   stays high, and the controller decides with ready whether to grant it.
 
@@ -603,9 +604,9 @@ The port uses a four-phase handshake between ck_reg and the block's ck_quarter l
   reg_ack. A new request starts only after reg_ack has fallen.
 - req is synchronized into ck_quarter and ack into ck_reg by two-flop synchronizers. The data
   is qualified by the synchronized req.
-- Each request gets one access and one acknowledge. There is no time-out. A map read waits for
-  a running search of that map, and a request during a reset of the ck_phy family waits for
-  the reset to end.
+- Each request gets one access and one acknowledge. There is no time-out. A map read waits while
+  the search engine runs, whichever map it searches, and a request during a reset of the ck_phy
+  family waits for the reset to end.
 - Writes to read-only and unlisted addresses are ignored. Reads of write-only and unlisted
   addresses return 0.
 
@@ -685,6 +686,8 @@ Register map
      - RO
      - Bits ``[32p +: 32]`` of map word m (0 to 255) of channel c, p = 0 to 3.
 
+Bits outside the listed fields read 0.
+
 Register notes
 --------------
 
@@ -732,7 +735,7 @@ LANE_CFG register write.
      - ``15'h0001 + dq*15'h0111``
    * - 0x08
      - READ_LATENCY
-     - [7:0] RL in ck_phy cycles
+     - [7:0] RL in ck_phy cycles, 0 counts as 1
      - 32
    * - 0x09
      - BURST
@@ -829,7 +832,9 @@ order is marked free, both outcomes are correct and the testbench accepts either
        cycle across all lanes.
    * - Lane configuration written during a sweep
      - SEED, READ_LATENCY, BURST, DWELL and STEPS take effect at the next sweep. TRAINED
-       waits as pending codes until the sweep ends.
+       waits as pending codes until the sweep ends. A write in the cycle of the sweep start
+       applies to that sweep or to the next (order free), and the lane and the search take the
+       same STEPS.
    * - STEPS written during a sweep
      - The search uses the STEPS the sweep started with, and lane and search stay consistent.
        The new value applies from the next sweep.
@@ -840,6 +845,8 @@ order is marked free, both outcomes are correct and the testbench accepts either
        Each search takes at most 272 ck_quarter cycles.
    * - START to a busy channel
      - Ignored for that channel. The other bits of the same write act as usual.
+   * - START as the search of that channel ends
+     - Order free. The sweep starts, or the START is ignored.
    * - START and a retrain start on one channel in the same cycle
      - The START wins, and the retrain round skips the channel as busy.
    * - Register access during a reset of the ck_phy family
