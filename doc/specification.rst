@@ -422,6 +422,10 @@ of rst_phy_n. Slot requests wait for that pulse. The released reset reaches the 
 the top's own logic through the same pipeline depth, and all nine leave reset in the same
 ck_phy cycle.
 
+A reset of the ck_phy family reaches the logic of every level at the second ck_phy edge after
+rst_phy_n falls, and each output at the next edge of its clock. A handshake at or before that
+second edge is accepted, and its window may carry no command.
+
 The top also derives rst_cold_n, which is low while both synchronized resets are low at the
 same time (power-on), and sends it to the lanes with the depth of rst_n. Functional flops use
 synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Only the
@@ -547,11 +551,11 @@ Read window
 -----------
 
 If beat0 is on the pins in ck_phy cycle n, the burst is the phy_rx_data presented in cycles
-n + RL to n + RL + BL - 1. RL is READ_LATENCY in ck_phy cycles (reset 32) and BL is BURST in
-ck_phy cycles (reset 2, 0 counts as 1). The lane's receive flops sample these cycles at the
-edges E + RL + 1 to E + RL + BL, where E is the edge that starts cycle n. Only these cycles are
-compared and counted. We take live reads to have the same read latency, and their bursts to be
-no longer than BL.
+n + RL to n + RL + BL - 1. RL is READ_LATENCY in ck_phy cycles (reset 32, 0 counts as 1) and BL
+is BURST in ck_phy cycles (reset 2, 0 counts as 1). The lane's receive flops sample these cycles
+at the edges E + RL + 1 to E + RL + BL, where E is the edge that starts cycle n, and the read
+window closes at edge E + RL + BL. Only these cycles are compared and counted. We take live
+reads to have the same read latency, and their bursts to be no longer than BL.
 
 Codes
 -----
@@ -862,8 +866,9 @@ After a phase sweep the engine reads only the 16 words of row 8 (addresses 0x80 
 cycles 1 to 16, and the last word arrives in cycle 17. Column d passes if all 16 eyes pass. The
 shift is the midpoint of the longest contiguous run of passing columns (lowest run on a tie)
 minus 8, times DELAY_STEP. It is added to the center delay of each DQ, and the references and
-widths stay as they are. The shift is chosen in cycle 18, the eight words are written in cycles
-19 to 26. The RTL reports 30 cycles for a phase search.
+widths stay as they are (0 for a DQ whose table word is not valid). The shift is chosen in
+cycle 18, the eight words are written in cycles 19 to 26. The RTL reports 30 cycles for a phase
+search.
 
 - If no column passes, no shift is applied, nothing is written and FAIL[c][8] is set.
 - If a shifted delay falls outside 0 to 255, that DQ keeps its word and its FAIL bit is set.
@@ -878,9 +883,12 @@ While CONTROL[8] is set, the retrain scheduler starts a round every RETRAIN_INTE
 ck_quarter cycles, counted from the cycle CONTROL[8] was set. A round visits the channels
 enabled in CONTROL[7:0] in the order 0 to 7 and starts a 2-D sweep on each idle one, with
 RETRAIN_STAGGER cycles between starts. A busy channel is skipped at once for this round. A round
-that falls due while the previous one is still running is dropped, and a RETRAIN_INTERVAL of 0
-stops the rounds. At reset values a round of eight channels takes 8 x 256 = 2,048 cycles of the
-65,536-cycle interval. A START register write starts a sweep at once if the channel is idle.
+ends at its last start or at most RETRAIN_STAGGER cycles after it. A round that falls due while
+the previous one is still running is dropped, and a RETRAIN_INTERVAL of 0 stops the rounds.
+Clearing CONTROL[8] also ends a round under way, and with a RETRAIN_INTERVAL of 0 that round
+finishes. At reset values a round of eight channels takes 7 x 256 = 1,792 cycles of the
+65,536-cycle interval, from its first start to the start of channel 7. A START register write
+starts a sweep at once if the channel is idle.
 
 The slot schedulers keep the programmed spacing between grants of a channel, hold back during
 refresh and limit the grants between refreshes. Their rules are given in the Plantain-TRN
