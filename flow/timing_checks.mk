@@ -144,7 +144,11 @@ flat-inputs:
 # buffer inside the top, and dropping it leaves its driver with no parasitics rather than part of
 # them. The layout checks read a lane swapped to SLVT and filled to 60%, and a top with a widened
 # channel.
+# The port check reads a top netlist whose buffers on reg_ack and ctl_slot_ready[3] are AND2 gates,
+# with the second input open, in a session of its own at the grade that measures no clock arrivals.
+# An open input starts paths on no clock, which the arrival script rejects.
 BAD_DIR = $(TIMING_CHECKS_DIR)/timing_bad
+PORTS_BAD_GRADE = $(firstword $(filter-out $(ARRIVAL_GRADE),$(FLAT_GRADES)))
 
 # $(1) check folder, $(2) expected finding
 define expect_failure
@@ -182,3 +186,9 @@ timing-checks-bad:
 	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR)/sparse LAYOUT_LANE_DB=$(BAD_DIR)/databases/trn_lane_sparse.odb \
 	  LAYOUT_TOP_DB=$(LAYOUT_TOP_DB) lane-area
 	$(call expect_failure,sparse/lane_area,lane utilization .* below 54%)
+	awk -v ports='reg_ack,ctl_slot_ready[3]' -v cell=AND2x2_ASAP7_75t_R -f tests/timing_bad/swap_port_buffer.awk \
+	  $(FLAT_TOP_NETLIST) > $(BAD_DIR)/top_final.v
+	-$(MAKE) --no-print-directory -k TIMING_CHECKS_DIR=$(BAD_DIR)/ports FLAT_GRADE=$(PORTS_BAD_GRADE) FLAT_RUNS=func_SS \
+	  FLAT_TOP_NETLIST=$(BAD_DIR)/top_final.v flat-timing
+	$(call expect_failure,ports/flat_timing_$(PORTS_BAD_GRADE),func_SS: 2 top ports without a port buffer: .*ctl_slot_ready\[3\] meets [^ ]* .AND2x2)
+	$(call expect_failure,ports/flat_timing_$(PORTS_BAD_GRADE),func_SS: 2 top ports without a port buffer: .*reg_ack meets [^ ]* .AND2x2)

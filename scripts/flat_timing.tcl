@@ -71,10 +71,10 @@ foreach name $unannotated_names {
 
 # A partly annotated driver is accepted only where the missing part is a top net with no wire: a
 # net that joins one top port to one lane pin, because the port lies on that pin, and for which
-# the top's parasitics hold no net at all. Behind the pin the port must meet a lane buffer. For an
-# input the driver is the port; for an output the driver is in the lane and the port is its only
-# unannotated load. Any other partly annotated driver fails. The report lists each driver at the
-# margin and its unannotated loads indented.
+# the top's parasitics hold no net at all. For an input the driver is the port; for an output the
+# driver is in the lane and the port is its only unannotated load. The lane buffer behind the pin
+# is left to the port check below. Any other partly annotated driver fails. The report lists each
+# driver at the margin and its unannotated loads indented.
 set partial_loads [dict create]
 set driver ""
 foreach line [split $partial_lines \n] {
@@ -138,16 +138,13 @@ proc port_on_lane_pin {driver loads} {
   if {[llength $net] != 1 || [llength $top_pins] != 1 || ![string match u_lane_*/* [get_full_name $top_pins]]} {
     return ""
   }
-  # Behind the lane pin the port must meet a buffer of the lane's own: the only load of an input,
-  # or the driver of an output.
   set lane [lindex [split [get_full_name $top_pins] /] 0]
   set lane_pins [expr {$direction eq "input" ? $loads : [list $driver]}]
   if {[llength $lane_pins] != 1} {
     return ""
   }
   set lane_pin [get_pins -quiet [lindex $lane_pins 0]]
-  if {[llength $lane_pin] != 1 || ![string match $lane/* [get_full_name $lane_pin]]
-      || ![string match BUF* [get_property [get_cells -of_objects $lane_pin] ref_name]]} {
+  if {[llength $lane_pin] != 1 || ![string match $lane/* [get_full_name $lane_pin]]} {
     return ""
   }
   return [get_full_name $net]
@@ -168,6 +165,9 @@ foreach net [top_spef_nets $::env(FLAT_TOP_SPEF) [dict keys $top_nets]] {
   lappend partial_unexplained [dict get $top_nets $net]
   incr port_on_pin -1
 }
+
+# PORT BUFFERS
+source scripts/port_buffers.tcl
 
 # SLACK
 proc picoseconds {seconds} {
@@ -246,6 +246,10 @@ set file [open $report a]
 puts $file "\nPulse width violations: $pulse_violations\n$pulse_report"
 puts $file "\ncheck_setup\n$setup_findings"
 puts $file "\nDrivers without parasitics\n$annotation"
+puts $file "\nTop ports without a port buffer: [llength $port_findings]"
+foreach finding $port_findings {
+  puts $file "  $finding"
+}
 if {$mode eq "func"} {
   puts $file "\nScan inputs in func: $scan_endpoints endpoints, [llength $scan_findings] findings"
   foreach finding $scan_findings {
@@ -287,6 +291,9 @@ if {[llength $unannotated]} {
 if {[llength $partial_unexplained]} {
   lappend failures "[llength $partial_unexplained] drivers with parasitics that miss some of their loads, first [lindex $partial_unexplained 0]"
 }
+if {[llength $port_findings]} {
+  lappend failures "[llength $port_findings] top ports without a port buffer: [join [lrange $port_findings 0 2] {; }]"
+}
 
 if {[llength $scan_findings]} {
   lappend failures "scan inputs not held off in func: [llength $scan_findings] findings, first [lindex $scan_findings 0]"
@@ -296,7 +303,9 @@ set lines [list "$mode at $corner, grade $grade"]
 lappend lines [format "  setup  WNS %9s ps  TNS %12s ps  %6d violating endpoints" $setup_wns $setup_tns $setup_violations]
 lappend lines [format "  hold   WNS %9s ps  TNS %12s ps  %6d violating endpoints" $hold_wns $hold_tns $hold_violations]
 lappend lines "  pulse width violations: $pulse_violations"
-lappend lines "  top ports on a lane pin and a lane buffer, with no top wire and so no top parasitics: $port_on_pin"
+lappend lines "  top ports on a lane pin, with no top wire and so no top parasitics: $port_on_pin"
+lappend lines "  top ports: $phy_port_count PHY ports, $top_buffered_count others behind a top buffer,\
+  [llength $port_findings] without a port buffer"
 if {$mode eq "func"} {
   lappend lines "  scan input endpoints: $scan_endpoints, of which not an SI pin with SE held at 0: [llength $scan_findings]"
 }
