@@ -47,16 +47,21 @@ module trn_sweep_seq
   logic [3:0] ref_index;
   logic [8:0] reads_left;
   logic       last_point;
+  logic       last_read;
+  logic       window_end;
   logic       read_counted;
+  logic       next_point;
 
   assign last_point = delay_index == 4'd15 && (phase_sweep || ref_index == 4'd15);
+  assign last_read  = reads_left == 9'd0;
+  assign window_end = state == STATE_WINDOW && !window_busy;
 
   // WINDOW CONTROL
   assign apply_update     = state == STATE_GRANT && grant_seen && request_update;
   assign sweep_select     = (state == STATE_GRANT && grant_seen && !request_update)
                          || (state == STATE_WINDOW && window_busy);
-  assign point_load       = state == STATE_POINT;
-  assign accumulate_clear = state == STATE_IDLE || state == STATE_POINT;
+  assign point_load       = state == STATE_POINT || next_point;
+  assign accumulate_clear = state == STATE_IDLE || point_load;
   assign point_address    = {ref_index, delay_index};
 
   // END OF POINT
@@ -65,8 +70,14 @@ module trn_sweep_seq
   // whose place in that range depends on the divider phase. The accumulator takes those counts at
   // the next ck_quarter edge (13 to 16 cycles in all), so point_counts holds the complete point
   // while read_counted is high.
-  assign read_counted = state == STATE_COUNT && quarter_last;
-  assign point_end    = read_counted && reads_left == 9'd0;
+  //
+  // The next request leaves at window_end, while the read is still in the count path. Its counts
+  // arrive three ck_quarter edges later, one edge before the earliest grant can select sweep codes.
+  // The offsets therefore move at window_end of a point's last read, and the next point's codes
+  // load in the edge that takes the map word.
+  assign read_counted = quarter_last && sweep_active;
+  assign point_end    = read_counted && last_read;
+  assign next_point   = point_end && !last_point;
 
   // PORT REGISTERS
   always_ff @(posedge ck_quarter) begin
@@ -131,19 +142,16 @@ module trn_sweep_seq
           end
         end
         STATE_WINDOW: begin
-          if (!window_busy) begin
+          if (window_end && last_read && last_point) begin
             state <= STATE_COUNT;
+          end else if (window_end) begin
+            request <= 1'b1;
+            state   <= STATE_GRANT;
           end
         end
         STATE_COUNT: begin
-          if (quarter_last) begin
-            if (reads_left != 9'd0) begin
-              state <= STATE_REQUEST;
-            end else if (last_point) begin
-              state <= STATE_DONE;
-            end else begin
-              state <= STATE_POINT;
-            end
+          if (point_end) begin
+            state <= STATE_DONE;
           end
         end
         default: begin
@@ -160,21 +168,29 @@ module trn_sweep_seq
       delay_offset <= -$signed({1'b0, delay_step, 3'b000});
       ref_index    <= phase_sweep ? 4'd8 : 4'd0;
       ref_offset   <= phase_sweep ? 8'sd0 : -$signed({1'b0, ref_step, 3'b000});
-    end else if (point_end && !last_point) begin
-      if (delay_index == 4'd15) begin
-        delay_index  <= 4'd0;
-        delay_offset <= -$signed({1'b0, delay_step, 3'b000});
-        ref_index    <= ref_index + 4'd1;
-        ref_offset   <= ref_offset + $signed({4'b0000, ref_step});
-      end else begin
-        delay_index  <= delay_index + 4'd1;
-        delay_offset <= delay_offset + $signed({4'b0000, delay_step});
+    end else begin
+      if (window_end && last_read && !last_point) begin
+        if (delay_index == 4'd15) begin
+          delay_offset <= -$signed({1'b0, delay_step, 3'b000});
+          ref_offset   <= ref_offset + $signed({4'b0000, ref_step});
+        end else begin
+          delay_offset <= delay_offset + $signed({4'b0000, delay_step});
+        end
+      end
+
+      if (next_point) begin
+        if (delay_index == 4'd15) begin
+          delay_index <= 4'd0;
+          ref_index   <= ref_index + 4'd1;
+        end else begin
+          delay_index <= delay_index + 4'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge ck_quarter) begin
-    if (state == STATE_POINT) begin
+    if (point_load) begin
       reads_left <= 9'(dwell) * 9'(READ_MULT) - 9'd1;
     end else if (read_counted && reads_left != 9'd0) begin
       reads_left <= reads_left - 9'd1;
