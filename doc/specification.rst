@@ -757,9 +757,10 @@ Dwell and sweep time
 --------------------
 
 A read takes at least Lg + RLs + B + 2 = 22 slots from its handshake to the return of the
-codes. The lane raises its next request once the counts of the read have arrived, and the
-request path through the lane and top adds about 4 slots. We therefore count 26 slots (48.9 ns)
-per read when the controller grants at once. The next window needs no settle time of its own,
+codes. The lane raises its next request as the codes return, while the counts of the read are
+still in the counting pipeline, and the request path through the lane and top brings the next
+handshake 26 slots (48.9 ns) after the last when the controller grants at once. A point's counts
+reach its accumulator before the next window can open. The next window needs no settle time of its own,
 because the controller holds P slots of read silence before it grants, and the sweep codes of
 the next point settle before its burst as shown above.
 
