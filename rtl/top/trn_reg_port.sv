@@ -35,20 +35,21 @@ module trn_reg_port (
 
   // REQUEST CAPTURE
   // Address, direction and write data are loaded with the request's rising edge and then held
-  // until the next request, so the core side may read them once it sees the request.
+  // until the next request, so the core side may read them once it sees the request. They have
+  // no reset, because rst_reg_n can reach this side while the core side still decodes them.
   always_ff @(posedge ck_reg) begin
     if (!rst_port_n) begin
-      req_q   <= 1'b0;
-      write_q <= 1'b0;
-      addr_q  <= 16'd0;
-      wdata_q <= 32'd0;
+      req_q <= 1'b0;
     end else begin
       req_q <= reg_req;
-      if (reg_req && !req_q) begin
-        write_q <= reg_write;
-        addr_q  <= reg_addr;
-        wdata_q <= reg_wdata;
-      end
+    end
+  end
+
+  always_ff @(posedge ck_reg) begin
+    if (rst_port_n && reg_req && !req_q) begin
+      write_q <= reg_write;
+      addr_q  <= reg_addr;
+      wdata_q <= reg_wdata;
     end
   end
 
