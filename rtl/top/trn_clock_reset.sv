@@ -32,7 +32,9 @@ module trn_clock_reset (
   logic lane_cold_q;
   logic top_rst_q;
   logic top_cold_q;
-  logic reg_core_q;
+  logic quarter_cold_q;             // rst_cold_n one ck_phy cycle late
+  logic cold_taken;
+  logic lane_rst_next;
 
   // ALIGNMENT PULSE
   // No reset on these flops: the pulse has to reach the dividers while everything else is held.
@@ -97,11 +99,19 @@ module trn_clock_reset (
   end
 
   // DISTRIBUTION
+  // A cold reset starts at any ck_phy edge at which both synchronized resets are low, however short
+  // the rst_reg_n pulse, and holds until the ck_phy family leaves reset. The ck_quarter registers
+  // take rst_cold_n two ck_phy cycles late, so the release also waits for a quarter edge at which
+  // they have taken it.
+  assign cold_taken    = lane_cold_q | !quarter_cold_q;
+  assign lane_rst_next = phy_reset_n & (lane_rst_q | (sync_seen & phase_quarter & cold_taken));
+
   always_ff @(posedge ck_phy_root) begin
-    lane_rst_q  <= phy_reset_n & (lane_rst_q | (sync_seen & phase_quarter));
-    lane_cold_q <= phy_reset_n | reg_reset_n;
-    top_rst_q   <= lane_rst_q;
-    top_cold_q  <= lane_cold_q;
+    lane_rst_q     <= lane_rst_next;
+    lane_cold_q    <= (phy_reset_n | reg_reset_n) & (lane_cold_q | lane_rst_next);
+    top_rst_q      <= lane_rst_q;
+    top_cold_q     <= lane_cold_q;
+    quarter_cold_q <= top_cold_q;
   end
 
   assign lane_rst_n      = lane_rst_q;
@@ -110,10 +120,15 @@ module trn_clock_reset (
   assign rst_cold_n      = top_cold_q;
 
   // REGISTER PORT CORE RESET
-  always_ff @(posedge ck_quarter) begin
-    reg_core_q <= reg_reset_n;
-  end
-
-  assign rst_reg_core_n = reg_core_q;
+  // rst_reg_n clears this synchronizer at once, and it samples the ck_reg side's reset, so the core
+  // side stays in reset until the ck_reg side has cleared its request flop. A pulse shorter than a
+  // ck_reg period would otherwise free the core while the old request is still raised. The clear
+  // may end at any point of the ck_quarter cycle, because the ck_reg side's reset is still low then.
+  trn_sync u_core_reset_sync (
+    .clk      (ck_quarter),
+    .clear_n  (rst_reg_n),
+    .async_in (rst_reg_port_n),
+    .sync_out (rst_reg_core_n)
+  );
 
 endmodule
