@@ -234,7 +234,7 @@ specification's Resets section gives what each reset clears. The start-up order 
    codes and the table's valid bits.
 2. While rst_phy_n is low, pulse phy_sync for one ck_phy cycle. The block stays in reset until it
    has seen that pulse.
-3. Release rst_reg_n, then rst_phy_n. The block releases its ck_phy-family reset at the next
+3. Release rst_reg_n, then rst_phy_n. The block releases its ck_phy-family reset at a
    ck_quarter boundary after the pulse, and all nine levels leave reset in the same ck_phy cycle.
 
 The testbench's cold reset holds both resets low for 12 ck_phy cycles, pulses phy_sync, waits 8

@@ -414,8 +414,11 @@ Resets
 ======
 
 rst_phy_n resets the ck_phy family (ck_phy, ck_half, ck_quarter) and rst_reg_n the ck_reg
-domain. Both are asynchronous and active low, and each is synchronized once in the top by a
-trn_reset_sync (asynchronous assertion, release after two edges). The synchronized ck_phy-family
+domain. Both are asynchronous and active low. The top synchronizes rst_phy_n to ck_phy, and
+rst_reg_n to ck_reg and to ck_phy, each in a trn_reset_sync (asynchronous assertion, release
+after two edges). The register port's ck_quarter side is cleared by rst_reg_n at once and leaves
+reset two ck_quarter edges after its ck_reg side, so any rst_reg_n pulse, however short, resets
+both sides. The synchronized ck_phy-family
 reset is released only at a ck_quarter boundary after a phy_sync pulse has been captured while
 rst_phy_n was low. The PHY must therefore pulse phy_sync at least once during each assertion
 of rst_phy_n. Slot requests wait for that pulse. The released reset reaches the lanes (rst_n) and
@@ -426,8 +429,9 @@ A reset of the ck_phy family reaches the logic of every level at the second ck_p
 rst_phy_n falls, and each output at the next edge of its clock. A handshake at or before that
 second edge is accepted, and its window may carry no command.
 
-The top also derives rst_cold_n, which is low while both synchronized resets are low at the
-same time (power-on), and sends it to the lanes with the depth of rst_n. Functional flops use
+The top also derives rst_cold_n, which falls at any ck_phy edge at which both synchronized
+resets are low (power-on) and rises with the release of the ck_phy family. It reaches the lanes
+with the depth of rst_n. Functional flops use
 synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Only the
 synchronizer flops are asynchronous, and they stay out of the scan chains.
 

@@ -105,6 +105,11 @@ from = ["u_reg_port.req_q", "u_reg_port.core_ack"]
 reason = "the register request (ck_reg to ck_quarter) and the core's acknowledge (ck_quarter to ck_reg) of the four-phase handshake, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_port_reset_sync.stage2"]
+reason = "the ck_reg side's synchronized port reset, taken into ck_quarter by a two-flop synchronizer that rst_reg_n clears at once, so the register core leaves reset only after the request flop is cleared"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
 reason = "address, direction and write data are loaded on ck_reg with the request's rising edge and held until the next request; the core reads them, start_mask included, only while the access that the synchronized request starts is valid"
@@ -118,4 +123,4 @@ reason = "the read data is held in a ck_quarter register from before the acknowl
 [[crossing]]
 scheme = "reset"
 from = ["rst_phy_n", "rst_reg_n"]
-reason = "both resets are asynchronous at the ports and reach only reset synchronizers: rst_phy_n the ck_phy one, rst_reg_n the ck_reg one and the ck_phy one for the register core"
+reason = "both resets are asynchronous at the ports and reach only reset synchronizers: rst_phy_n the ck_phy one, rst_reg_n the ck_reg one, the ck_phy one for the cold decode and the clear of the ck_quarter one for the register core"
