@@ -59,6 +59,7 @@ module trn_search
   logic [9:0]                        step;
   logic [3:0]                        delay_step;
   logic [3:0]                        ref_step;
+  logic [COUNT_BITS-1:0]             threshold;            // PASS_THRESHOLD taken at the start
 
   // READ PIPELINE
   logic                              read_next;
@@ -182,6 +183,7 @@ module trn_search
       phase      <= pending_type[next_channel];
       delay_step <= next_steps[3:0];
       ref_step   <= next_steps[7:4];
+      threshold  <= pass_threshold;
     end
   end
 
@@ -243,7 +245,7 @@ module trn_search
   always_ff @(posedge ck_data) begin
     pass_addr <= data_addr;
     for (int eye = 0; eye < EYES; eye++) begin
-      pass[eye] <= (map_word[eye * COUNT_BITS +: COUNT_BITS] <= pass_threshold);
+      pass[eye] <= (map_word[eye * COUNT_BITS +: COUNT_BITS] <= threshold);
     end
   end
 
