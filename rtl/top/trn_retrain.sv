@@ -32,7 +32,10 @@ module trn_retrain
   logic [2:0]           round_channel;
   logic [15:0]          stagger_count;
   logic                 round_turn;
-  logic                 round_start;
+  logic [NUM_LANES-1:0] round_ready;     // enabled idle channels not yet visited
+  logic [NUM_LANES-1:0] round_first;
+  logic [2:0]           round_first_index;
+  logic [NUM_LANES-1:0] round_start;
   logic [NUM_LANES-1:0] start_2d;
   logic [NUM_LANES-1:0] start_phase;
   logic [NUM_LANES-1:0] start_any;
@@ -58,9 +61,31 @@ module trn_retrain
   end
 
   // ROUND OVER THE CHANNELS
-  // A disabled or busy channel is passed over in one cycle and takes no stagger time.
+  // Each turn starts the lowest enabled idle channel from round_channel up, and the disabled and
+  // busy ones below it are passed over in the same cycle. With a stagger of 0 the one turn starts
+  // every enabled idle channel.
   assign round_turn  = round_active & (stagger_count == 16'd0);
-  assign round_start = round_turn & enable_mask[round_channel] & ~busy[round_channel];
+  assign round_ready = enable_mask & ~busy & (NUM_LANES'('1) << round_channel);
+  assign round_first = round_ready & (~round_ready + NUM_LANES'(1));
+
+  always_comb begin
+    round_first_index = 3'd0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (round_first[lane]) begin
+        round_first_index = 3'(lane);
+      end
+    end
+  end
+
+  always_comb begin
+    if (!round_turn) begin
+      round_start = '0;
+    end else if (stagger == 16'd0) begin
+      round_start = round_ready;
+    end else begin
+      round_start = round_first;
+    end
+  end
 
   always_ff @(posedge ck_quarter) begin
     if (!rst_n || !run) begin
@@ -74,11 +99,10 @@ module trn_retrain
         stagger_count <= 16'd0;
       end
     end else if (round_turn) begin
-      round_channel <= round_channel + 3'd1;
-      if (round_channel == 3'd7) begin
+      if (round_first == '0 || round_first[NUM_LANES-1] || stagger == 16'd0) begin
         round_active <= 1'b0;
-      end
-      if (round_start && stagger != 16'd0) begin
+      end else begin
+        round_channel <= round_first_index + 3'd1;
         stagger_count <= stagger - 16'd1;
       end
     end else begin
@@ -90,7 +114,7 @@ module trn_retrain
   // The START register wins over the schedule for the sweep type, and 2-D wins over phase.
   assign start_2d    = start_write ? start_mask[7:0] : '0;
   assign start_phase = start_write ? (start_mask[15:8] & ~start_mask[7:0]) : '0;
-  assign start_any   = (start_2d | start_phase | (round_start ? (NUM_LANES'(1) << round_channel) : '0)) & ~busy;
+  assign start_any   = (start_2d | start_phase | round_start) & ~busy;
   assign done_clear  = search_done ? (NUM_LANES'(1) << search_channel) : '0;
 
   assign sweep_launch = start_any;
