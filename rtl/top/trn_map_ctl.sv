@@ -19,6 +19,7 @@ module trn_map_ctl
   input  logic                reg_read,     // held until reg_read_done
   input  logic [MAP_ADDR-1:0] reg_addr,
   output logic                reg_read_done,
+  output logic                reg_read_wait, // read held back, no search may start
 
   // SRAM
   output logic [MAP_ADDR-1:0] ram_addr,
@@ -56,9 +57,11 @@ module trn_map_ctl
 
   // PORT PRIORITY
   // Register reads also wait for an idle search engine, because its read data shares the
-  // channel select of the map word multiplexer.
-  assign write_issue = write_pending & ~search_read;
-  assign read_issue  = reg_read & ~read_done_q & ~search_read & ~write_pending & search_idle;
+  // channel select of the map word multiplexer. The engine holds its next start while a read
+  // is held back, so a read waits for the running search alone and not for the queue behind it.
+  assign write_issue   = write_pending & ~search_read;
+  assign read_issue    = reg_read & ~read_done_q & ~search_read & ~write_pending & search_idle;
+  assign reg_read_wait = reg_read & ~read_done_q & ~read_issue;
 
   always_ff @(posedge ck_quarter) begin
     if (!rst_n) begin

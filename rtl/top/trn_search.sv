@@ -17,6 +17,7 @@ module trn_search
   output logic [MAP_ADDR-1:0]                 map_addr,
   input  logic [NUM_LANES-1:0][MAP_WORD-1:0]  map_rd,
   input  logic [2:0]                          reg_map_channel,
+  input  logic                                reg_map_wait,    // a register read waits for the map port
   output logic [MAP_WORD-1:0]                 map_word,        // also the register read path
   output logic                                idle,
 
@@ -119,7 +120,8 @@ module trn_search
     end
   end
 
-  assign start      = ~running & (|pending);
+  // A register read that waits for the engine is served before the next search starts.
+  assign start      = ~running & (|pending) & ~reg_map_wait;
   assign next_steps = sweep_steps[next_channel];
 
   always_ff @(posedge ck_quarter) begin

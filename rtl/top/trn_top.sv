@@ -75,6 +75,7 @@ module trn_top
   logic [MAP_ADDR-1:0]                 reg_map_addr;
   logic [2:0]                          reg_map_channel;
   logic [NUM_LANES-1:0]                reg_map_done;
+  logic [NUM_LANES-1:0]                reg_map_wait;
 
   // TABLE
   logic                                search_table_read;
@@ -483,6 +484,7 @@ module trn_top
     .reg_read      (reg_map_read[0]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[0]),
+    .reg_read_wait (reg_map_wait[0]),
     .ram_addr      (map_ram_addr[0]),
     .ram_we        (map_ram_we[0]),
     .ram_wd        (map_ram_wd[0]),
@@ -511,6 +513,7 @@ module trn_top
     .reg_read      (reg_map_read[1]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[1]),
+    .reg_read_wait (reg_map_wait[1]),
     .ram_addr      (map_ram_addr[1]),
     .ram_we        (map_ram_we[1]),
     .ram_wd        (map_ram_wd[1]),
@@ -539,6 +542,7 @@ module trn_top
     .reg_read      (reg_map_read[2]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[2]),
+    .reg_read_wait (reg_map_wait[2]),
     .ram_addr      (map_ram_addr[2]),
     .ram_we        (map_ram_we[2]),
     .ram_wd        (map_ram_wd[2]),
@@ -567,6 +571,7 @@ module trn_top
     .reg_read      (reg_map_read[3]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[3]),
+    .reg_read_wait (reg_map_wait[3]),
     .ram_addr      (map_ram_addr[3]),
     .ram_we        (map_ram_we[3]),
     .ram_wd        (map_ram_wd[3]),
@@ -595,6 +600,7 @@ module trn_top
     .reg_read      (reg_map_read[4]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[4]),
+    .reg_read_wait (reg_map_wait[4]),
     .ram_addr      (map_ram_addr[4]),
     .ram_we        (map_ram_we[4]),
     .ram_wd        (map_ram_wd[4]),
@@ -623,6 +629,7 @@ module trn_top
     .reg_read      (reg_map_read[5]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[5]),
+    .reg_read_wait (reg_map_wait[5]),
     .ram_addr      (map_ram_addr[5]),
     .ram_we        (map_ram_we[5]),
     .ram_wd        (map_ram_wd[5]),
@@ -651,6 +658,7 @@ module trn_top
     .reg_read      (reg_map_read[6]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[6]),
+    .reg_read_wait (reg_map_wait[6]),
     .ram_addr      (map_ram_addr[6]),
     .ram_we        (map_ram_we[6]),
     .ram_wd        (map_ram_wd[6]),
@@ -679,6 +687,7 @@ module trn_top
     .reg_read      (reg_map_read[7]),
     .reg_addr      (reg_map_addr),
     .reg_read_done (reg_map_done[7]),
+    .reg_read_wait (reg_map_wait[7]),
     .ram_addr      (map_ram_addr[7]),
     .ram_we        (map_ram_we[7]),
     .ram_wd        (map_ram_wd[7]),
@@ -711,6 +720,7 @@ module trn_top
     .map_addr        (search_map_addr),
     .map_rd          (map_ram_rd),
     .reg_map_channel (reg_map_channel),
+    .reg_map_wait    (|reg_map_wait),
     .map_word        (map_word),
     .idle            (search_idle),
     .table_read      (search_table_read),
