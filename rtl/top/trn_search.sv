@@ -17,6 +17,7 @@ module trn_search
   output logic [MAP_ADDR-1:0]                 map_addr,
   input  logic [NUM_LANES-1:0][MAP_WORD-1:0]  map_rd,
   input  logic [2:0]                          reg_map_channel,
+  input  logic                                reg_map_wait,    // a register read waits for the map port
   output logic [MAP_WORD-1:0]                 map_word,        // also the register read path
   output logic                                idle,
 
@@ -59,6 +60,7 @@ module trn_search
   logic [9:0]                        step;
   logic [3:0]                        delay_step;
   logic [3:0]                        ref_step;
+  logic [COUNT_BITS-1:0]             threshold;            // PASS_THRESHOLD taken at the start
 
   // READ PIPELINE
   logic                              read_next;
@@ -118,7 +120,8 @@ module trn_search
     end
   end
 
-  assign start      = ~running & (|pending);
+  // A register read that waits for the engine is served before the next search starts.
+  assign start      = ~running & (|pending) & ~reg_map_wait;
   assign next_steps = sweep_steps[next_channel];
 
   always_ff @(posedge ck_quarter) begin
@@ -182,6 +185,7 @@ module trn_search
       phase      <= pending_type[next_channel];
       delay_step <= next_steps[3:0];
       ref_step   <= next_steps[7:4];
+      threshold  <= pass_threshold;
     end
   end
 
@@ -243,7 +247,7 @@ module trn_search
   always_ff @(posedge ck_data) begin
     pass_addr <= data_addr;
     for (int eye = 0; eye < EYES; eye++) begin
-      pass[eye] <= (map_word[eye * COUNT_BITS +: COUNT_BITS] <= pass_threshold);
+      pass[eye] <= (map_word[eye * COUNT_BITS +: COUNT_BITS] <= threshold);
     end
   end
 
