@@ -326,14 +326,14 @@ ck_quarter registers in the cycle before the edge that it opens.
      - The table SRAM
    * - u_search.u_data_gate.u_icg
      - running, or a channel waiting in the queue (the start condition)
-     - 3,780 data-path registers of the search engine
+     - 3,788 data-path registers of the search engine
 
 An SRAM does nothing in a cycle without ce, and its output holds the last word read whether its
 clock runs or not. The gated SRAMs are therefore exactly equivalent to the ungated ones.
 Every reader takes rd in the cycle after a ce cycle: the search's map words and center words,
 and the register file's map and table reads. The update also shifts table words into the
 center-word register, and those are never used. The SRAM gates take the place of the first
-repeater of each SRAM's clock branch, and the search gate hangs on the ck_quarter root, so that
+root of each SRAM's clock branch, and the search gate hangs on the ck_quarter root, so that
 the clock stage can balance its branch against the free ck_quarter registers.
 
 The search's data path is clocked from the edge that ends the start cycle to the edge that ends
@@ -350,7 +350,7 @@ arrives between searches reaches the queue. While the gate is closed, the data p
    * - Registers
      - Loaded
      - Held while gated
-   * - channel, phase, delay and reference step
+   * - channel, phase, delay and reference step, pass threshold
      - At start
      - The last search's values, as without the gate. done_channel is read with done.
    * - Map address and its copies (data_addr, pass_addr, column), pass bits, joint openings,
