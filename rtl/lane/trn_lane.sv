@@ -107,6 +107,7 @@ module trn_lane
   trn_lane_cfg u_lane_cfg (
     .ck_quarter    (ck_quarter),
     .rst_n         (lane_rst_n),
+    .rst_cold_n    (lane_rst_cold_n),
     .cfg_wr        (cfg_wr),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),

@@ -4,6 +4,7 @@ module trn_lane_cfg
 (
   input  logic                             ck_quarter,
   input  logic                             rst_n,
+  input  logic                             rst_cold_n,
   input  logic                             cfg_wr,
   input  logic [7:0]                       cfg_addr,
   input  logic [31:0]                      cfg_data,
@@ -32,8 +33,11 @@ module trn_lane_cfg
   logic [7:0]                       steps_reg;
 
   // PORT REGISTERS
+  // Only a cold reset clears cfg_wr_q. A TRAINED transfer leaves the top in the cycle of its table
+  // write, so a warm reset that meets it in this stage must not drop it. The top sends no transfer
+  // while it is in reset.
   always_ff @(posedge ck_quarter) begin
-    if (!rst_n) begin
+    if (!rst_cold_n) begin
       cfg_wr_q <= 1'b0;
     end else begin
       cfg_wr_q <= cfg_wr;
