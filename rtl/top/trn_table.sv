@@ -47,8 +47,10 @@ module trn_table
   assign reg_done = done_q;
 
   // SRAM PINS
+  // rst_n gates the write at the same edge as trn_cfg_bus drops the TRAINED transfer that goes
+  // with it, so a reset never keeps one without the other.
   assign ram_ce   = search_use | reg_issue;
-  assign ram_we   = search_use ? search_write : reg_write;
+  assign ram_we   = rst_n & (search_use ? search_write : reg_write);
   assign ram_addr = search_use ? search_entry : reg_entry;
   assign ram_wd   = search_use ? search_word : reg_word;
 
@@ -57,7 +59,7 @@ module trn_table
   always_ff @(posedge ck_quarter) begin
     if (!rst_cold_n) begin
       valid <= '0;
-    end else begin
+    end else if (rst_n) begin
       if (search_write) begin
         valid[search_entry] <= 1'b1;
       end
