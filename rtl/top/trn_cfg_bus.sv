@@ -17,6 +17,7 @@ module trn_cfg_bus
   input  logic [7:0]           reg_addr,
   input  logic [31:0]          reg_data,
   output logic                 reg_done,
+  input  logic                 table_copy,    // TRAINED copy of a register TABLE write
 
   // STEP SIZES SEEN BY EACH LANE'S SWEEP
   input  logic [NUM_LANES-1:0] sweep_launch,
@@ -36,6 +37,9 @@ module trn_cfg_bus
   logic [NUM_LANES-1:0][7:0]        steps_shadow;
 
   // ARBITRATION
+  // A register TABLE write sends its TRAINED copy in the cycle in which trn_table writes the word.
+  // The table serves the search first and the search raises its table and bus writes together,
+  // so the copy never meets a search transfer and both writers keep one order in TABLE and lane.
   assign reg_issue = reg_write & ~done_q & ~search_write;
   assign reg_lanes = reg_lane[3] ? '1 : (NUM_LANES'(1) << reg_lane[2:0]);
 
@@ -47,7 +51,7 @@ module trn_cfg_bus
       done_q <= reg_issue;
       if (search_write) begin
         cfg_wr <= NUM_LANES'(1) << search_lane;
-      end else if (reg_issue) begin
+      end else if (reg_issue || table_copy) begin
         cfg_wr <= reg_lanes;
       end else begin
         cfg_wr <= '0;

@@ -135,9 +135,7 @@ module trn_reg_file
           end
         end
         STATE_TABLE: begin
-          if (table_done && table_write) begin
-            state <= STATE_CFG;
-          end else if (table_done) begin
+          if (table_done) begin
             state <= STATE_DONE;
           end
         end
@@ -173,8 +171,8 @@ module trn_reg_file
   assign map_read     = (state == STATE_MAP) ? (NUM_LANES'(1) << map_channel) : '0;
 
   // ACCESS OPERANDS
-  // A table write also sends its codes to the lane as TRAINED, so the cfg operands are set
-  // for both kinds of write when the access is decoded.
+  // A table write also sends its codes to the lane as TRAINED, in the cycle in which the table
+  // takes it, so the cfg operands are set for both kinds of write when the access is decoded.
   always_ff @(posedge ck_quarter) begin
     if (state == STATE_IDLE && access_valid) begin
       table_write <= access_write;

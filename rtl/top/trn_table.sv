@@ -18,6 +18,7 @@ module trn_table
   input  logic [TABLE_ADDR-1:0] reg_entry,
   input  logic [TABLE_WORD-1:0] reg_word,
   output logic                  reg_done,
+  output logic                  reg_written,  // the TRAINED copy goes out at this edge
 
   output logic [63:0]           valid,
 
@@ -33,8 +34,9 @@ module trn_table
   logic done_q;
 
   // PORT PRIORITY
-  assign search_use = search_read | search_write;
-  assign reg_issue  = reg_access & ~done_q & ~search_use;
+  assign search_use  = search_read | search_write;
+  assign reg_issue   = reg_access & ~done_q & ~search_use;
+  assign reg_written = reg_issue & reg_write;
 
   always_ff @(posedge ck_quarter) begin
     if (!rst_n) begin

@@ -86,6 +86,7 @@ module trn_top
   logic [TABLE_ADDR-1:0]               reg_table_entry;
   logic [TABLE_WORD-1:0]               reg_table_word;
   logic                                reg_table_done;
+  logic                                reg_table_written;
   logic [63:0]                         table_valid;
   logic [TABLE_ADDR-1:0]               table_ram_addr;
   logic                                table_ram_we;
@@ -746,6 +747,7 @@ module trn_top
     .reg_entry    (reg_table_entry),
     .reg_word     (reg_table_word),
     .reg_done     (reg_table_done),
+    .reg_written  (reg_table_written),
     .valid        (table_valid),
     .ram_addr     (table_ram_addr),
     .ram_we       (table_ram_we),
@@ -779,6 +781,7 @@ module trn_top
     .reg_addr     (reg_cfg_addr),
     .reg_data     (reg_cfg_data),
     .reg_done     (reg_cfg_done),
+    .table_copy   (reg_table_written),
     .sweep_launch (sweep_launch),
     .sweep_steps  (sweep_steps),
     .cfg_wr       (cfg_wr),
