@@ -18,6 +18,7 @@ module trn_table
   input  logic [TABLE_ADDR-1:0] reg_entry,
   input  logic [TABLE_WORD-1:0] reg_word,
   output logic                  reg_done,
+  output logic                  reg_written,  // the TRAINED copy goes out at this edge
 
   output logic [63:0]           valid,
 
@@ -33,8 +34,9 @@ module trn_table
   logic done_q;
 
   // PORT PRIORITY
-  assign search_use = search_read | search_write;
-  assign reg_issue  = reg_access & ~done_q & ~search_use;
+  assign search_use  = search_read | search_write;
+  assign reg_issue   = reg_access & ~done_q & ~search_use;
+  assign reg_written = reg_issue & reg_write;
 
   always_ff @(posedge ck_quarter) begin
     if (!rst_n) begin
@@ -47,8 +49,10 @@ module trn_table
   assign reg_done = done_q;
 
   // SRAM PINS
+  // rst_n gates the write at the same edge as trn_cfg_bus drops the TRAINED transfer that goes
+  // with it, so a reset never keeps one without the other.
   assign ram_ce   = search_use | reg_issue;
-  assign ram_we   = search_use ? search_write : reg_write;
+  assign ram_we   = rst_n & (search_use ? search_write : reg_write);
   assign ram_addr = search_use ? search_entry : reg_entry;
   assign ram_wd   = search_use ? search_word : reg_word;
 
@@ -57,7 +61,7 @@ module trn_table
   always_ff @(posedge ck_quarter) begin
     if (!rst_cold_n) begin
       valid <= '0;
-    end else begin
+    end else if (rst_n) begin
       if (search_write) begin
         valid[search_entry] <= 1'b1;
       end
