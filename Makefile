@@ -9,6 +9,7 @@ include flow/handoff.mk
 include flow/timing_checks.mk
 include flow/sim_checks.mk
 include flow/gating_faults.mk
+include flow/repair_bench.mk
 include flow/handoff_pins.mk
 
 # FUNCTION

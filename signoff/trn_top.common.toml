@@ -74,6 +74,16 @@ files = ["tests/trn_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=one_beat", "+test=last_beat", "+test=reset_in_burst", "+test=start_twice"]
 
+# The repair bench: a warm reset across a search's table writes, PASS_THRESHOLD and TABLE written
+# during a search, a MAP read behind a queued search, retrain starts, the read rate at reset
+# settings, and rst_reg_n long and short against register accesses and rst_phy_n.
+[[extra_bench]]
+top = "trn_repair_tb"
+files = ["tests/trn_repair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_table", "+test=threshold", "+test=table_write", "+test=map_read", "+test=stagger",
+            "+test=slot_rate", "+test=reg_reset_access", "+test=reg_reset_pulse"]
+
 # SCAN
 # The scan flops, their chains and the test enables of the clock gates are added after synthesis.
 [[inserted]]
