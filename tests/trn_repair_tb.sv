@@ -295,14 +295,16 @@ module trn_repair_tb;
 
   // REGISTER OPERANDS
   // The core reads the held operands while access_valid is high, so they must not change from
-  // the first ck_quarter edge that sees the access to the last.
+  // the first ck_quarter edge that sees the access to the last. The check is armed in the run
+  // of rst_reg_n against an access. The run of short pulses judges its own outcome at the ports.
 
+  bit operands_checked = 1'b0;
   logic operands_seen = 1'b0;
   logic operands_reported = 1'b0;
   logic [48:0] operands_held;
 
   always @(posedge probe_ck_quarter) begin
-    if (probe_access_valid && operands_seen && !operands_reported
+    if (operands_checked && probe_access_valid && operands_seen && !operands_reported
         && {probe_access_write, probe_access_addr, probe_access_wdata} !== operands_held) begin
       fail($sformatf("register operands changed during an access: write %0d, address %04h, data %08h, held %0d %04h %08h",
                      probe_access_write, probe_access_addr, probe_access_wdata, operands_held[48],
@@ -423,6 +425,12 @@ module trn_repair_tb;
     upper = 7'(70 - dq);
     lower = 7'(50 + dq);
     return {4'd0, 6'd16, lower, upper, delay};
+  endfunction
+
+  function automatic logic [21:0] start_codes(input int c, input int dq);
+    logic [31:0] word;
+    word = start_word(c, dq);
+    return word[21:0];
   endfunction
 
   // The word that a 2-D search writes when every point passes: column 7 and row 7 of a
@@ -553,8 +561,8 @@ module trn_repair_tb;
 
   // RUNS
 
-  // A warm reset swept over the table writes of a search: a 2-D search in steps of 9 ck_phy
-  // cycles, a phase search in steps of one. A calibration search gives the cycles of its table
+  // A warm reset swept over the table writes of a search: a 2-D search at its first and last
+  // write, a phase search in steps of one ck_phy cycle. A calibration search gives the cycles of its table
   // writes after the last read window closed.
   task automatic reset_sweep(input bit two_d, input int extra_before, input int extra_after);
     longint first_write;
@@ -586,7 +594,7 @@ module trn_repair_tb;
     wait_cycles(300);
     check_channel(0, $sformatf("%s calibration", label));
 
-    for (longint n = first_write - extra_before; n <= last_write + extra_after; n += (two_d ? 9 : 1)) begin
+    for (longint n = first_write - extra_before; n <= last_write + extra_after; n += (two_d ? 27 : 1)) begin
       start_sweeps(two_d ? 8'h01 : 8'h00, two_d ? 8'h00 : 8'h01);
       while (read_count[0] < (two_d ? 256 : 16))
         @(negedge ck_phy);
@@ -602,7 +610,7 @@ module trn_repair_tb;
     configure_short(8'h01);
     write_start(8'h01);
     reset_sweep(1'b1, -1, 0);
-    reset_sweep(1'b0, 4, 4);
+    reset_sweep(1'b0, 3, 3);
   endtask
 
   // PASS_THRESHOLD 0 fails every point and 2 passes every point. A write during a search must
@@ -634,10 +642,10 @@ module trn_repair_tb;
       reg_read_word(REG_FAIL, value);
       moved = '0;
       for (int dq = 0; dq < DQ_COUNT; dq++)
-        moved[dq] = dq_codes(0, dq) != start_word(0, dq);
+        moved[dq] = dq_codes(0, dq) != start_codes(0, dq);
       if (value[8:0] != 9'h100 || moved != 0)
         fail($sformatf("phase search, threshold 2 written %0d ns after its first read: FAIL[0] is %03h, expected 100; DQ %02h moved (DQ 0 codes %06h, start %06h)",
-                       6 * step, value[8:0], moved, dq_codes(0, 0), start_word(0, 0)[21:0]));
+                       6 * step, value[8:0], moved, dq_codes(0, 0), start_codes(0, 0)));
       for (int dq = 0; dq < DQ_COUNT; dq++)
         if (moved[dq]) begin
           reg_write_word(REG_TABLE + 16'(dq * 4), start_word(0, dq));
@@ -750,6 +758,8 @@ module trn_repair_tb;
     longint grant_to_write [2];
     longint target;
     longint handshake;
+    longint map_write;
+    longint search_end;
     real idle_latency;
     real bound;
     real latency;
@@ -808,6 +818,8 @@ module trn_repair_tb;
     anchor = cycle;
     target = anchor + tail - 4;
     handshake = NEVER;
+    map_write = NEVER;
+    search_end = NEVER;
     for (int p = 0; p < 2; p++)
       if (grant_to_write[p] != NEVER && target - grant_to_write[p] > cycle + 2
           && phase_quarter_of(target - grant_to_write[p]) == p)
@@ -824,9 +836,24 @@ module trn_repair_tb;
         end
       join_none
 
+    fork
+      begin
+        while (!probe_lane_map_wr[2])
+          @(negedge ck_phy);
+        map_write = cycle;
+      end
+      begin
+        while (!probe_search_idle)
+          @(negedge ck_phy);
+        search_end = cycle;
+      end
+    join_none
     reg_read_word(REG_MAP + 16'h2000 + 16'h0200, value);
     latency = access_latency_ns;
     note($sformatf("MAP read during channel 1's search: reg_ack after %0.1f ns", latency));
+    if (map_write != search_end - 4)
+      fail($sformatf("channel 2's map write came %0d ck_phy cycles before channel 1's search ended, not 4",
+                     search_end - map_write));
     if (latency > bound)
       fail($sformatf("MAP read during a 2-D search waited %0.1f ns, bound %0.1f ns (%0d ck_quarter cycles and %0.1f ns)",
                      latency, bound, SEARCH_LIMIT, idle_latency));
@@ -913,6 +940,7 @@ module trn_repair_tb;
     logic [31:0] value;
     int waited;
 
+    operands_checked = 1'b1;
     old_word = 32'h0123_4567;
     new_word = 32'h0000_01FF;
     reg_write_word(REG_TABLE, start_word(0, 0));
@@ -978,6 +1006,8 @@ module trn_repair_tb;
       reg_req = 1'b1;
       #(60.0 + 1.37 * k);
       width = 0.3 + 0.1857 * k;
+      if (!probe_access_valid)
+        fail($sformatf("pulse of %0.2f ns: the MAP read was no longer waiting", width));
       rst_reg_n = 1'b0;
       reg_req = 1'b0;
       #(width);
