@@ -1,4 +1,4 @@
-// Repair testbench of trn_top: resets, register accesses and schedules that meet a search.
+// Testbench of trn_top for resets, register accesses and schedules that meet a search.
 `timescale 1ns/1ps
 
 module trn_repair_tb;
@@ -562,8 +562,8 @@ module trn_repair_tb;
   // RUNS
 
   // A warm reset swept over the table writes of a search: a 2-D search at its first and last
-  // write, a phase search in steps of one ck_phy cycle. A calibration search gives the cycles of its table
-  // writes after the last read window closed.
+  // write, a phase search in steps of one ck_phy cycle. A calibration search gives the cycles of
+  // its table writes after the last read window closed.
   task automatic reset_sweep(input bit two_d, input int extra_before, input int extra_after);
     longint first_write;
     longint last_write;
