@@ -54,8 +54,8 @@ early-top-36g: $(TOP_BUILD)/synth/trn_top.v $(TOP_LANE_VIEWS)/trn_lane_slow.lib
 	signoff run signoff/trn_top_36g.toml --early $< -D lane_views=$(TOP_LANE_VIEWS) --out $(CI_OUT)/top-36g-early
 
 # CONTINUOUS INTEGRATION
-# The function checks and the count-path bench with its planted faults run beside the flow, whose
-# steps share the lane's build and so run in order.
+# The function checks and the count-path and repair benches with their planted faults run beside
+# the flow, whose steps share the lane's build and so run in order.
 .PHONY: test ci-flow
 
 ci-flow:
@@ -66,7 +66,7 @@ ci-flow:
 
 test:
 	$(MAKE) model
-	$(MAKE) -j4 --output-sync=target function-top function-lane gating-faults ci-flow
+	$(MAKE) -j5 --output-sync=target function-top function-lane gating-faults repair-faults ci-flow
 
 # SIGN-OFF
 # Both levels from the sources to GDS, the sign-off command at both grades at each level with its

@@ -1833,6 +1833,57 @@ READ_LATENCY decides in which cycle of a ck_half period a burst starts.
 ``make gating-faults`` plants each count-path fault of tests/faults in a copy of the RTL and
 requires that its run ends in BENCH FAIL, after the same runs have passed on the unpatched RTL.
 
+Repair bench
+------------
+
+A second extra bench of trn_top (tests/trn_repair_tb.sv) holds the block to rules at the ports
+and the register crossing that the revision 2 bench does not reach. Its expected results follow
+from the rules themselves, so it needs no cases from the model. The short sweeps use
+READ_LATENCY 4, BURST 1, DWELL 1, WINDOW 8 and SLOT_SPACING 1, with a PHY model that settles
+within one ck_quarter cycle. Stimuli are aimed at the cycles of internal events (a table write,
+the end of a search), while every check reads the ports and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - test=reset_table
+     - rst_phy_n with phy_sync at each cycle around a phase search's table writes, and around
+       the first and last table writes of a 2-D search. After an update window TABLE[k] of the
+       channel must equal the lane's codes for DQ k.
+   * - test=threshold
+     - Every map count is 2. PASS_THRESHOLD is written at many points of a phase search and of
+       eight 2-D searches, and each search must end with the result of the value at its start.
+   * - test=table_write
+     - A register write of a table word at each cycle around the search's write of the same
+       word (a phase search, and 2-D searches on all channels). TABLE must equal the lane's codes
+       afterwards.
+   * - test=map_read
+     - A MAP read during a 2-D search, with another channel queued and a lane map write at the
+       search's end, must be acknowledged within 272 ck_quarter cycles plus the idle read latency
+       and one ck_reg period.
+   * - test=stagger
+     - Retrain starts, seen at each lane's first ctl_slot_valid, are exactly RETRAIN_STAGGER
+       ck_quarter cycles apart with disabled and busy channels passed over, and all in one cycle
+       with RETRAIN_STAGGER 0.
+   * - test=slot_rate
+     - A phase sweep at reset settings with ctl_slot_ready held high takes at most 26.5 slots a
+       read on average.
+   * - test=reg_reset_access
+     - rst_reg_n at 24 times just after a TABLE write reaches the core. The write is performed
+       once or not at all, no other register changes, and the operands at the core side of the
+       crossing hold while the access is pending.
+   * - test=reg_reset_pulse
+     - rst_reg_n pulses of 0.3 to 1.6 ns at several phases, while a MAP read waits on a search
+       (the read is dropped and a later write is performed and read back), and 0 to 3 ck_phy
+       cycles after rst_phy_n falls (a cold reset at every phase).
+
+``make repair-bench`` runs every case on the RTL. ``make repair-faults`` puts each of the nine
+faults that the bench was written for back into a copy of the RTL (tests/faults/repair_*) and
+requires its run to end in BENCH FAIL.
+
 Scripts and flow checks
 -----------------------
 

@@ -11,7 +11,7 @@ REPAIR_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j $(REPAIR_THREADS) --build-jobs $(REPAIR_THREADS) \
   --top-module trn_repair_tb
 
-.PHONY: repair-bench
+.PHONY: repair-bench repair-faults
 
 repair-bench: $(SIM_CELLS)
 	@rm -rf $(REPAIR_BUILD) && mkdir -p $(REPAIR_BUILD)
@@ -29,3 +29,16 @@ repair-bench: $(SIM_CELLS)
 	done; \
 	[ $$missed -eq 0 ] || { echo "A run of the repair bench did not pass (logs in $(REPAIR_BUILD))"; exit 1; }
 	@echo "Every run of the repair bench passed"
+
+# REPAIR FAULTS
+# Each patch puts back one fault that the repair bench was written for, and its run must end in
+# BENCH FAIL. The unpatched RTL must pass every run first.
+REPAIR_FAULTS = repair_reset_lane_cfg:reset_table repair_reset_table_write:reset_table \
+                repair_threshold_live:threshold repair_table_copy_split:table_write \
+                repair_map_read_behind_search:map_read repair_stagger_per_index:stagger \
+                repair_request_after_counts:slot_rate repair_operands_reset:reg_reset_access \
+                repair_short_reg_pulse:reg_reset_pulse
+
+repair-faults: $(SIM_CELLS)
+	SIM_CELLS=$(SIM_CELLS) scripts/plant_faults.sh build/repair_faults trn_repair_tb tests/trn_repair_tb.sv \
+	  $(REPAIR_THREADS) "$(REPAIR_RUNS)" $(REPAIR_FAULTS)

@@ -909,4 +909,11 @@ module trn_top
     $changed({map_wr, map_addr, map_data, sweep_done, sweep_done_type, phy_code}) |-> phase_quarter
   );
 
+  // The register crossing's max delay and its qualified-bus exception rest on the operands holding
+  // from the request to the acknowledge, also when rst_reg_n meets the access.
+  operands_held_in_access : assert property (
+    @(posedge ck_quarter) disable iff (test_mode)
+    access_valid && $past(access_valid) |-> $stable({access_write, access_addr, access_wdata})
+  );
+
 endmodule
