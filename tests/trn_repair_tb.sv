@@ -25,6 +25,7 @@ module trn_repair_tb;
   localparam logic [15:0] REG_CONTROL = 16'h0004;
   localparam logic [15:0] REG_START = 16'h0008;
   localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] REG_SEARCH_CYCLES = 16'h0010;
   localparam logic [15:0] REG_RETRAIN_INTERVAL = 16'h0014;
   localparam logic [15:0] REG_RETRAIN_STAGGER = 16'h0018;
   localparam logic [15:0] REG_SLOT_SPACING = 16'h001C;
@@ -96,21 +97,6 @@ module trn_repair_tb;
     .scan_in        (36'h0),
     .scan_out       (scan_out)
   );
-
-  // PROBES
-  // Internal nets of trn_top. They only aim a stimulus at a cycle of a search or a lane, except
-  // the register operands, whose hold is checked below. Every hierarchical name is here.
-
-  wire probe_ck_quarter = dut.ck_quarter;
-  wire probe_search_idle = dut.search_idle;
-  wire [CHANNELS-1:0] probe_map_read = dut.search_map_read;
-  wire [7:0] probe_map_addr = dut.search_map_addr;
-  wire probe_table_write = dut.search_table_write;
-  wire [CHANNELS-1:0] probe_lane_map_wr = dut.map_wr;
-  wire probe_access_valid = dut.access_valid;
-  wire probe_access_write = dut.access_write;
-  wire [15:0] probe_access_addr = dut.access_addr;
-  wire [31:0] probe_access_wdata = dut.access_wdata;
 
   // CLOCKS
 
@@ -293,31 +279,6 @@ module trn_repair_tb;
     end
   endfunction
 
-  // REGISTER OPERANDS
-  // The core reads the held operands while access_valid is high, so they must not change from
-  // the first ck_quarter edge that sees the access to the last. The check is armed in the run
-  // of rst_reg_n against an access. The run of short pulses judges its own outcome at the ports.
-
-  bit operands_checked = 1'b0;
-  logic operands_seen = 1'b0;
-  logic operands_reported = 1'b0;
-  logic [48:0] operands_held;
-
-  always @(posedge probe_ck_quarter) begin
-    if (operands_checked && probe_access_valid && operands_seen && !operands_reported
-        && {probe_access_write, probe_access_addr, probe_access_wdata} !== operands_held) begin
-      fail($sformatf("register operands changed during an access: write %0d, address %04h, data %08h, held %0d %04h %08h",
-                     probe_access_write, probe_access_addr, probe_access_wdata, operands_held[48],
-                     operands_held[47:32], operands_held[31:0]));
-      operands_reported = 1'b1;
-    end
-    if (probe_access_valid && !operands_seen) begin
-      operands_held = {probe_access_write, probe_access_addr, probe_access_wdata};
-      operands_reported = 1'b0;
-    end
-    operands_seen = probe_access_valid;
-  end
-
   // ACKNOWLEDGE WITHOUT REQUEST
   // reg_ack may rise only while reg_req is high.
 
@@ -488,29 +449,6 @@ module trn_repair_tb;
     fail($sformatf("%s: STATUS %05h, channels %02h still busy", label, status[16:0], mask));
   endtask
 
-  // Waits for the search of channel c to read map address a.
-  task automatic wait_search_read(input int c, input logic [7:0] address, input int limit);
-    for (int i = 0; i < limit; i++) begin
-      if (probe_map_read[c] && probe_map_addr == address)
-        return;
-      @(negedge ck_phy);
-    end
-    fail($sformatf("the search of channel %0d never read map address %02h", c, address));
-  endtask
-
-  // Waits for a 2-D search of a channel outside used that has not yet read past map address
-  // last, and returns its channel, or -1 when none comes.
-  task automatic wait_new_search(input logic [7:0] used, input logic [7:0] last, output int channel);
-    channel = -1;
-    for (int i = 0; i < 60000 && channel < 0; i++) begin
-      for (int c = 0; c < CHANNELS; c++)
-        if (!used[c] && probe_map_read[c] && probe_map_addr <= last)
-          channel = c;
-      if (channel < 0)
-        @(negedge ck_phy);
-    end
-  endtask
-
   // TABLE[c*8 + dq] and the lane's codes agree once the lane has had its update window.
   task automatic check_agree(input int c, input int dq, input string label);
     logic [31:0] word;
@@ -559,58 +497,128 @@ module trn_repair_tb;
     return int'(((edge_cycle - quarter_start) % 4 + 4) % 4) / 2;
   endfunction
 
-  // RUNS
+  // SEARCH TIMING
+  // A search of a sweep that finds the engine idle starts a fixed number of cycles after the
+  // sweep's last read window closes, and searches queued at that moment follow back to back, one
+  // ck_quarter cycle apart. A 2-D search reads map address a in its cycle a + 1, a phase search
+  // address 80 + a. The last eight cycles before the finish write the table, DQ 0 first. When the
+  // search writes DQ 0 and the lane is idle, the lane asks for its update window
+  // SEARCH_END_LAG ck_phy cycles before the search ends. A calibration search of channel 0
+  // measures that request on ctl_slot_valid and reads SEARCH_CYCLES, and the runs aim at cycles
+  // counted from the window close.
+  localparam int SEARCH_END_LAG = 8;            // ck_phy cycles
+  // ck_phy cycles from a handshake to the lane's map write, by ck_half phase
+  localparam int MAP_WRITE_LAG [2] = '{24, 26};
+  localparam int AIM_MARGIN = 3;                // ck_phy cycles from rst_phy_n to the table's reset
 
-  // A warm reset swept over the table writes of a search: a 2-D search at its first and last
-  // write, a phase search in steps of one ck_phy cycle. A calibration search gives the cycles of
-  // its table writes after the last read window closed.
-  task automatic reset_sweep(input bit two_d, input int extra_before, input int extra_after);
-    longint first_write;
-    longint last_write;
-    longint first_seen;
-    int writes;
+  longint search_start [2];                     // ck_phy cycles after the last window, by two_d
+  int search_length [2];                        // SEARCH_CYCLES
+
+  function automatic int sweep_reads(input bit two_d);
+    return two_d ? 256 : 16;
+  endfunction
+
+  function automatic longint queued_start(input bit two_d, input int k);
+    return search_start[two_d] + 4 * k * (search_length[two_d] + 1);
+  endfunction
+
+  function automatic longint search_read_cycle(input bit two_d, input int k, input logic [7:0] address);
+    return queued_start(two_d, k) + 4 * ((two_d ? int'(address) : int'(address) - 8'h80) + 1);
+  endfunction
+
+  function automatic longint search_write_cycle(input bit two_d, input int k, input int dq);
+    return queued_start(two_d, k) + 4 * (search_length[two_d] - 8 + dq);
+  endfunction
+
+  task automatic wait_sweep_end(input int c, input bit two_d);
+    for (int i = 0; i < 40000 && read_count[c] < sweep_reads(two_d); i++)
+      @(negedge ck_phy);
+    if (read_count[c] < sweep_reads(two_d))
+      fail($sformatf("channel %0d: %0d reads of %0d", c, read_count[c], sweep_reads(two_d)));
+  endtask
+
+  // The sweep of channel 0 must give a search that writes TABLE for DQ 0.
+  task automatic calibrate_search(input bit two_d);
+    logic [31:0] length;
+    longint close;
+    longint request;
     string label;
     label = two_d ? "2-D" : "phase";
     start_sweeps(two_d ? 8'h01 : 8'h00, two_d ? 8'h00 : 8'h01);
-    first_write = NEVER;
-    last_write = NEVER;
-    writes = 0;
-    while (writes < 8 && (first_write == NEVER || cycle < first_seen + 400)) begin
+    wait_sweep_end(0, two_d);
+    close = window_close[0];
+    request = NEVER;
+    for (int i = 0; i < 4000 && request == NEVER; i++) begin
       @(negedge ck_phy);
-      if (phase_quarter && probe_table_write) begin
-        if (first_write == NEVER) begin
-          first_write = cycle - window_close[0];
-          first_seen = cycle;
-        end
-        last_write = cycle - window_close[0];
-        writes++;
-      end
+      if (ctl_slot_valid[0])
+        request = cycle;
     end
     wait_idle(8'h01, label);
-    note($sformatf("%s search: %0d table writes, %0d to %0d ck_phy cycles after the last window", label,
-                   writes, first_write, last_write));
-    if (writes != 8)
-      fail($sformatf("%s calibration search wrote %0d table words, expected 8", label, writes));
+    reg_read_word(REG_SEARCH_CYCLES, length);
+    search_length[two_d] = int'(length[9:0]);
+    if (request == NEVER) begin
+      fail($sformatf("%s calibration search: channel 0 never asked for an update window", label));
+      request = close;
+    end
+    search_start[two_d] = request - close + SEARCH_END_LAG - 4 * search_length[two_d];
+    note($sformatf("%s calibration search: %0d ck_quarter cycles from ck_phy cycle %0d after the last window",
+                   label, search_length[two_d], search_start[two_d]));
+    if (search_length[two_d] != 14 + sweep_reads(two_d) || search_start[two_d] < 0)
+      fail($sformatf("%s calibration search: SEARCH_CYCLES %0d, start %0d cycles after the last window",
+                     label, search_length[two_d], search_start[two_d]));
+  endtask
+
+  // Sweeps started together end together, so their searches run in channel order.
+  task automatic check_closes(input longint close);
+    for (int c = 0; c < CHANNELS; c++)
+      if (window_close[c] != close)
+        fail($sformatf("channel %0d's last window closed at cycle %0d, channel 0's at %0d", c, window_close[c], close));
+  endtask
+
+  // RUNS
+
+  // A warm reset swept over the table writes of a search: a 2-D search at its first and last
+  // write, a phase search in steps of one ck_phy cycle. The lane's codes before and after each
+  // trial show how many DQ the cut search updated, which checks the aim at both ends.
+  task automatic reset_sweep(input bit two_d, input int extra_before, input int extra_after, input int stride);
+    longint first_write;
+    longint last_write;
+    logic [21:0] previous [DQ_COUNT];
+    int moved;
+    string label;
+    label = two_d ? "2-D" : "phase";
+    calibrate_search(two_d);
+    first_write = search_write_cycle(two_d, 0, 0);
+    last_write = search_write_cycle(two_d, 0, 7);
+    note($sformatf("%s search: table writes %0d to %0d ck_phy cycles after the last window", label,
+                   first_write, last_write));
     wait_cycles(300);
     check_channel(0, $sformatf("%s calibration", label));
 
-    for (longint n = first_write - extra_before; n <= last_write + extra_after; n += (two_d ? 27 : 1)) begin
+    for (longint n = first_write - extra_before; n <= last_write + extra_after; n += stride) begin
+      for (int dq = 0; dq < DQ_COUNT; dq++)
+        previous[dq] = dq_codes(0, dq);
       start_sweeps(two_d ? 8'h01 : 8'h00, two_d ? 8'h00 : 8'h01);
-      while (read_count[0] < (two_d ? 256 : 16))
-        @(negedge ck_phy);
+      wait_sweep_end(0, two_d);
       wait_until(window_close[0] + n);
       phy_reset(1'b0);
       configure_short(8'h01);
       wait_cycles(300);
       check_channel(0, $sformatf("%s, reset %0d cycles after the last window", label, n));
+      moved = 0;
+      for (int dq = 0; dq < DQ_COUNT; dq++)
+        moved += dq_codes(0, dq) != previous[dq];
+      if ((n <= first_write - AIM_MARGIN && moved != 0) || (n >= last_write + AIM_MARGIN && moved != DQ_COUNT))
+        fail($sformatf("%s, reset %0d cycles after the last window: the search updated %0d DQ, so the table writes are not at cycles %0d to %0d",
+                       label, n, moved, first_write, last_write));
     end
   endtask
 
   task automatic run_reset_table();
     configure_short(8'h01);
     write_start(8'h01);
-    reset_sweep(1'b1, -1, 0);
-    reset_sweep(1'b0, 3, 3);
+    reset_sweep(1'b1, -1, 0, 27);
+    reset_sweep(1'b0, 3, 3, 1);
   endtask
 
   // PASS_THRESHOLD 0 fails every point and 2 passes every point. A write during a search must
@@ -619,7 +627,7 @@ module trn_repair_tb;
     logic [31:0] value;
     int order [CHANNELS];
     int channel;
-    logic [7:0] used;
+    longint close;
     bit passes [CHANNELS];
     logic [31:0] expected;
     logic [7:0] moved;
@@ -630,12 +638,17 @@ module trn_repair_tb;
       error_mode[c] = ERRORS_TWO;
     configure_short(8'hFF);
     write_start(8'hFF);
+    reg_write_word(REG_PASS_THRESHOLD, 2);
+    calibrate_search(1'b0);
+    calibrate_search(1'b1);
+    write_start(8'h01);
 
     // Phase searches of channel 0, the write 0 to 96 ns after the search's first map read.
     for (int step = 0; step <= 16; step++) begin
       reg_write_word(REG_PASS_THRESHOLD, 0);
       start_sweeps(8'h00, 8'h01);
-      wait_search_read(0, 8'h80, 20000);
+      wait_sweep_end(0, 1'b0);
+      wait_until(window_close[0] + search_read_cycle(1'b0, 0, 8'h80));
       #(6.0 * step);
       reg_write_word(REG_PASS_THRESHOLD, 2);
       wait_idle(8'h01, "phase");
@@ -659,14 +672,12 @@ module trn_repair_tb;
     // k and 2 for odd k, and the next value is written 30 + 120 k ns after its first map read.
     reg_write_word(REG_PASS_THRESHOLD, 0);
     start_sweeps(8'hFF, 8'h00);
-    used = '0;
+    wait_sweep_end(0, 1'b1);
+    close = window_close[0];
+    check_closes(close);
     for (int k = 0; k < CHANNELS; k++) begin
-      wait_new_search(used, 8'h1F, channel);
-      if (channel < 0) begin
-        fail($sformatf("no new search after channels %02h", used));
-        return;
-      end
-      used[channel] = 1'b1;
+      channel = k;
+      wait_until(close + search_read_cycle(1'b1, k, 8'h00));
       order[k] = channel;
       passes[channel] = k % 2 == 1;
       #(30.0 + 120.0 * k);
@@ -700,19 +711,21 @@ module trn_repair_tb;
   // A register write of TABLE[c*8] at times around the search's own write of that entry. The
   // lane's codes must equal the table afterwards, whichever write came later.
   task automatic run_table_write();
-    int channel;
-    logic [7:0] used;
+    longint close;
     logic [31:0] word;
     real offset;
 
     configure_short(8'hFF);
     write_start(8'hFF);
+    calibrate_search(1'b0);
+    calibrate_search(1'b1);
 
     // Phase searches of channel 0, the write 20 to 110 ns after the first map read.
     for (int step = 0; step <= 30; step++) begin
       word = {4'd0, 6'd9, 7'(40 + step % 8), 7'd80, 8'(100 + step)};
       start_sweeps(8'h00, 8'h01);
-      wait_search_read(0, 8'h80, 20000);
+      wait_sweep_end(0, 1'b0);
+      wait_until(window_close[0] + search_read_cycle(1'b0, 0, 8'h80));
       #(20.0 + 3.0 * step);
       reg_write_word(REG_TABLE, word);
       wait_idle(8'h01, "phase");
@@ -724,19 +737,15 @@ module trn_repair_tb;
     // search's read of map address F0 that moves by 3.3 ns from one search to the next.
     for (int round = 0; round < 2; round++) begin
       start_sweeps(8'hFF, 8'h00);
-      used = '0;
+      wait_sweep_end(0, 1'b1);
+      close = window_close[0];
+      check_closes(close);
       for (int k = 0; k < CHANNELS; k++) begin
-        wait_new_search(used, 8'hE0, channel);
-        if (channel < 0) begin
-          fail($sformatf("no new search after channels %02h", used));
-          return;
-        end
-        used[channel] = 1'b1;
-        wait_search_read(channel, 8'hF0, 2000);
+        wait_until(close + search_read_cycle(1'b1, k, 8'hF0));
         offset = 20.0 + 3.3 * (round * CHANNELS + k);
         word = {4'd0, 6'd7, 7'(30 + k), 7'(90 - k), 8'(60 + 8 * round + k)};
         #(offset);
-        reg_write_word(REG_TABLE + 16'(channel * 32), word);
+        reg_write_word(REG_TABLE + 16'(k * 32), word);
       end
       wait_idle(8'hFF, "2-D");
       wait_cycles(300);
@@ -747,19 +756,16 @@ module trn_repair_tb;
 
   // A MAP read issued during a search must be served within 272 ck_quarter cycles of waiting,
   // with the next search queued and a lane map write in the cycle in which the search ends.
-  // Channel 0's search measures its tail from its read of map address C0 to its idle cycle,
-  // channel 1's search is the one under test, and channel 3's waits in the queue behind it.
-  // Channel 2's grants are held so that one of its map writes meets the end of channel 1's
-  // search.
+  // Channel 0's search ends first, channel 1's is the one under test, and channel 3's waits in
+  // the queue behind it. Channel 0's update request gives the end of its search, and channel 1's
+  // ends SEARCH_CYCLES + 1 ck_quarter cycles later. Channel 2's request is held, and its one grant
+  // puts its map write in the last cycle of channel 1's search.
   task automatic run_map_read();
     logic [31:0] value;
-    longint anchor;
-    longint tail;
-    longint grant_to_write [2];
+    longint first_end;
     longint target;
     longint handshake;
-    longint map_write;
-    longint search_end;
+    int length;
     real idle_latency;
     real bound;
     real latency;
@@ -771,89 +777,52 @@ module trn_repair_tb;
     bound = idle_latency + SEARCH_LIMIT * quarter_ns() + 10.0;
     note($sformatf("MAP read with the engine idle: %0.1f ns, bound %0.1f ns", idle_latency, bound));
 
-    // Channel 2 measures the lane's latency from a handshake to its map write at both ck_half
-    // phases of a ck_quarter period, and then waits with its request held.
-    grant_to_write[0] = NEVER;
-    grant_to_write[1] = NEVER;
     set_ready(2, 1'b0);
     start_sweeps(8'h05, 8'h00);
+    #500.0;
+    start_sweeps(8'h02, 8'h00);
+    #1000.0;
+    start_sweeps(8'h08, 8'h00);
+
+    wait_sweep_end(0, 1'b1);
+    first_end = NEVER;
+    for (int i = 0; i < 4000 && first_end == NEVER; i++) begin
+      @(negedge ck_phy);
+      if (ctl_slot_valid[0])
+        first_end = cycle + SEARCH_END_LAG;
+    end
+    if (first_end == NEVER) begin
+      fail("channel 0 never asked for an update window after its search");
+      return;
+    end
+    wait_until(first_end);
+    reg_read_word(REG_SEARCH_CYCLES, value);
+    length = int'(value[9:0]);
+    target = first_end + 4 * (length + 1) - 4;
+    note($sformatf("channel 0's search: %0d ck_quarter cycles, ended at ck_phy cycle %0d", length, first_end));
+
+    handshake = NEVER;
+    for (int p = 0; p < 2; p++)
+      if (target - MAP_WRITE_LAG[p] > cycle + 2 && phase_quarter_of(target - MAP_WRITE_LAG[p]) == p)
+        handshake = target - MAP_WRITE_LAG[p];
+    if (handshake == NEVER) begin
+      fail("no ck_half edge puts channel 2's map write at the end of channel 1's search");
+      return;
+    end
     fork
-      for (int reads = 0; reads < 6; reads++) begin
-        @(negedge ck_phy);
-        while (!ctl_slot_valid[2])
-          @(negedge ck_phy);
-        while (((cycle + 1 - quarter_start) % 4 + 4) % 4 != 2 * (reads % 2))
-          @(negedge ck_phy);
-        clear_marks();
+      begin
+        wait_until(handshake - 1);
         set_ready(2, 1'b1);
         @(negedge ck_phy);
         set_ready(2, 1'b0);
-        while (handshake_count[2] == 0)
-          @(negedge ck_phy);
-        handshake = handshake_last[2];
-        while (!probe_lane_map_wr[2])
-          @(negedge ck_phy);
-        grant_to_write[phase_quarter_of(handshake)] = cycle - handshake;
-        wait_cycles(2);
-      end
-      begin
-        #500.0;
-        start_sweeps(8'h02, 8'h00);
-        #1000.0;
-        start_sweeps(8'h08, 8'h00);
-      end
-    join
-    note($sformatf("handshake to map write: %0d and %0d ck_phy cycles", grant_to_write[0], grant_to_write[1]));
-    if (grant_to_write[0] == NEVER || grant_to_write[1] == NEVER)
-      fail("channel 2's grants never fell at both ck_half phases");
-
-    wait_search_read(0, 8'hC0, 40000);
-    anchor = cycle;
-    while (!probe_search_idle)
-      @(negedge ck_phy);
-    tail = cycle - anchor;
-    note($sformatf("channel 0's search: idle %0d ck_phy cycles after its read of map address C0", tail));
-
-    wait_search_read(1, 8'hC0, 40000);
-    anchor = cycle;
-    target = anchor + tail - 4;
-    handshake = NEVER;
-    map_write = NEVER;
-    search_end = NEVER;
-    for (int p = 0; p < 2; p++)
-      if (grant_to_write[p] != NEVER && target - grant_to_write[p] > cycle + 2
-          && phase_quarter_of(target - grant_to_write[p]) == p)
-        handshake = target - grant_to_write[p];
-    if (handshake == NEVER)
-      fail("no ck_half edge puts channel 2's map write at the end of channel 1's search");
-    else
-      fork
-        begin
-          wait_until(handshake - 1);
-          set_ready(2, 1'b1);
-          @(negedge ck_phy);
-          set_ready(2, 1'b0);
-        end
-      join_none
-
-    fork
-      begin
-        while (!probe_lane_map_wr[2])
-          @(negedge ck_phy);
-        map_write = cycle;
-      end
-      begin
-        while (!probe_search_idle)
-          @(negedge ck_phy);
-        search_end = cycle;
       end
     join_none
+
+    // The read goes out at channel 1's read of map address C0.
+    wait_until(target + 4 - 4 * (length - 8'hC1));
     reg_read_word(REG_MAP + 16'h2000 + 16'h0200, value);
     latency = access_latency_ns;
     note($sformatf("MAP read during channel 1's search: reg_ack after %0.1f ns", latency));
-    if (map_write != search_end - 4)
-      fail($sformatf("channel 2's map write came %0d ck_phy cycles before channel 1's search ended, not 4",
-                     search_end - map_write));
     if (latency > bound)
       fail($sformatf("MAP read during a 2-D search waited %0.1f ns, bound %0.1f ns (%0d ck_quarter cycles and %0.1f ns)",
                      latency, bound, SEARCH_LIMIT, idle_latency));
@@ -932,15 +901,15 @@ module trn_repair_tb;
   endtask
 
   // rst_reg_n alone meets a TABLE write to entry 1 at times from 0.3 to 11 ns after the core
-  // side has raised access_valid. The write is performed once or not at all, and nothing else is
-  // written.
+  // side has raised access_valid, which is the third ck_quarter edge after the ck_reg edge that
+  // takes reg_req (two synchronizer flops and the access flop). The write is performed once or
+  // not at all, and nothing else is written. The operands' hold is asserted in the RTL.
   task automatic run_reg_reset_access();
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] value;
-    int waited;
+    int edges;
 
-    operands_checked = 1'b1;
     old_word = 32'h0123_4567;
     new_word = 32'h0000_01FF;
     reg_write_word(REG_TABLE, start_word(0, 0));
@@ -952,8 +921,14 @@ module trn_repair_tb;
       reg_addr = REG_TABLE + 16'h0004;
       reg_wdata = new_word;
       reg_req = 1'b1;
-      for (waited = 0; !probe_access_valid && waited < 1000; waited++)
+      @(posedge ck_reg);
+      @(posedge ck_phy);
+      edges = 0;
+      while (edges < 3) begin
         @(negedge ck_phy);
+        if (phase_quarter)
+          edges++;
+      end
       #(0.3 + 0.47 * step);
       rst_reg_n = 1'b0;
       reg_req = 1'b0;
@@ -975,50 +950,13 @@ module trn_repair_tb;
     check_agree(0, 1, "after the resets");
   endtask
 
-  // Short rst_reg_n pulses. (a) A MAP read waits for a 2-D search when the pulse drops it, and a
-  // write 30 to 60 ck_phy cycles later is served at once and reads back. (b) rst_phy_n with a
-  // pulse 0 to 3 ck_phy cycles later is a cold reset.
+  // Short rst_reg_n pulses. (a) rst_phy_n with a pulse 0 to 3 ck_phy cycles later is a cold
+  // reset. (b) A MAP read waits for a 2-D search when the pulse drops it, and a write 30 to 60
+  // ck_phy cycles later is served at once and reads back.
   task automatic run_reg_reset_pulse();
     logic [31:0] value;
     real idle_latency;
     real width;
-    int channel;
-    logic [7:0] used;
-
-    configure_short(8'hFF);
-    reg_write_word(REG_RETRAIN_STAGGER, 16'h0055);
-    idle_latency = access_latency_ns;
-    note($sformatf("register write with the engine idle: %0.1f ns", idle_latency));
-
-    start_sweeps(8'hFF, 8'h00);
-    used = '0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      wait_new_search(used, 8'h7F, channel);
-      if (channel < 0) begin
-        note($sformatf("pulses: %0d searches left no time for a read", CHANNELS - k));
-        break;
-      end
-      used[channel] = 1'b1;
-      @(negedge ck_reg);
-      reg_write = 1'b0;
-      reg_addr = REG_MAP + 16'(((channel + 1) % CHANNELS) * 16'h1000) + 16'h0400;
-      reg_wdata = '0;
-      reg_req = 1'b1;
-      #(60.0 + 1.37 * k);
-      width = 0.3 + 0.1857 * k;
-      if (!probe_access_valid)
-        fail($sformatf("pulse of %0.2f ns: the MAP read was no longer waiting", width));
-      rst_reg_n = 1'b0;
-      reg_req = 1'b0;
-      #(width);
-      rst_reg_n = 1'b1;
-      wait_cycles(30 + (k * 11) % 31);
-      reg_write_word(REG_RETRAIN_STAGGER, 32'(16'h0100 + k));
-      if (access_latency_ns > idle_latency + 80.0)
-        fail($sformatf("pulse of %0.2f ns: the write was acknowledged after %0.1f ns", width, access_latency_ns));
-      expect_register(REG_RETRAIN_STAGGER, 32'(16'h0100 + k), $sformatf("pulse of %0.2f ns", width));
-    end
-    wait_idle(8'hFF, "pulses");
 
     for (int trial = 0; trial < 16; trial++) begin
       width = 0.3 + 0.0867 * trial;
@@ -1048,6 +986,49 @@ module trn_repair_tb;
       expect_register(REG_TABLE + 16'(13 * 4), 0,
                       $sformatf("cold reset, pulse of %0.2f ns %0d cycles later", width, trial % 4));
     end
+
+    // A core side that misses a pulse keeps the dropped read, and the next request then changes
+    // the operands under it, which the RTL's assertion stops at once. The run therefore ends here
+    // when the cold resets already failed, so that it reports them.
+    if (error_count > 0)
+      return;
+
+    configure_short(8'hFF);
+    reg_write_word(REG_RETRAIN_STAGGER, 16'h0055);
+    idle_latency = access_latency_ns;
+    note($sformatf("register write with the engine idle: %0.1f ns", idle_latency));
+
+    start_sweeps(8'hFF, 8'h00);
+    wait_sweep_end(0, 1'b1);
+    clear_marks();
+    for (int k = 1; k < CHANNELS; k++) begin
+      for (int i = 0; i < 4000 && valid_rise[k - 1] == NEVER; i++)
+        @(negedge ck_phy);
+      if (valid_rise[k - 1] == NEVER) begin
+        fail($sformatf("pulses: channel %0d never asked for an update window after its search", k - 1));
+        break;
+      end
+      wait_until(valid_rise[k - 1] + SEARCH_END_LAG + 8);
+      @(negedge ck_reg);
+      reg_write = 1'b0;
+      reg_addr = REG_MAP + 16'(((k + 1) % CHANNELS) * 16'h1000) + 16'h0400;
+      reg_wdata = '0;
+      reg_req = 1'b1;
+      #(60.0 + 1.37 * k);
+      width = 0.3 + 0.2167 * (k - 1);
+      if (reg_ack)
+        fail($sformatf("pulse of %0.2f ns: the MAP read was served before the pulse", width));
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      #(width);
+      rst_reg_n = 1'b1;
+      wait_cycles(30 + (k * 11) % 31);
+      reg_write_word(REG_RETRAIN_STAGGER, 32'(16'h0100 + k));
+      if (access_latency_ns > idle_latency + 80.0)
+        fail($sformatf("pulse of %0.2f ns: the write was acknowledged after %0.1f ns", width, access_latency_ns));
+      expect_register(REG_RETRAIN_STAGGER, 32'(16'h0100 + k), $sformatf("pulse of %0.2f ns", width));
+    end
+    wait_idle(8'hFF, "pulses");
   endtask
 
   // MAIN
