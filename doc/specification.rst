@@ -1840,8 +1840,23 @@ A second extra bench of trn_top (tests/trn_repair_tb.sv) holds the block to rule
 and the register crossing that the revision 2 bench does not reach. Its expected results follow
 from the rules themselves, so it needs no cases from the model. The short sweeps use
 READ_LATENCY 4, BURST 1, DWELL 1, WINDOW 8 and SLOT_SPACING 1, with a PHY model that settles
-within one ck_quarter cycle. Stimuli are aimed at the cycles of internal events (a table write,
-the end of a search), while every check reads the ports and registers.
+within one ck_quarter cycle.
+
+The bench drives and reads only the ports of trn_top, so it also runs on a flattened netlist.
+Stimuli that must meet an internal event are aimed by counting ck_phy cycles from the last read
+window of a sweep, which the PHY model sees, and ck_quarter edges from phase_quarter. A
+calibration search of channel 0 gives the counts:
+
+- The lane asks for its update window (ctl_slot_valid) 8 ck_phy cycles before the search
+  ends, once the search has written DQ 0.
+- SEARCH_CYCLES gives the search's length. A 2-D search reads map address a in its cycle
+  a + 1 (a phase search address 80 + a), and every search writes the table in its last eight
+  cycles, DQ 0 first.
+- Searches queued at the same moment follow one another one ck_quarter cycle apart.
+
+A lane's map write follows its handshake by 24 or 26 ck_phy cycles, depending on the ck_half
+phase. On the current RTL a search starts 31 ck_phy cycles after its sweep's last window, and a
+2-D search lasts 270 ck_quarter cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1852,7 +1867,8 @@ the end of a search), while every check reads the ports and registers.
    * - test=reset_table
      - rst_phy_n with phy_sync at each cycle around a phase search's table writes, and around
        the first and last table writes of a 2-D search. After an update window TABLE[k] of the
-       channel must equal the lane's codes for DQ k.
+       channel must equal the lane's codes for DQ k. A reset 3 cycles before the first write
+       must leave every DQ's codes, and one 3 cycles after the last must update all eight.
    * - test=threshold
      - Every map count is 2. PASS_THRESHOLD is written at many points of a phase search and of
        eight 2-D searches, and each search must end with the result of the value at its start.
@@ -1872,13 +1888,15 @@ the end of a search), while every check reads the ports and registers.
      - A phase sweep at reset settings with ctl_slot_ready held high takes at most 26.5 slots a
        read on average.
    * - test=reg_reset_access
-     - rst_reg_n at 24 times just after a TABLE write reaches the core. The write is performed
-       once or not at all, no other register changes, and the operands at the core side of the
-       crossing hold while the access is pending.
+     - rst_reg_n at 24 times from 0.3 to 11 ns after the third ck_quarter edge that follows the
+       ck_reg edge taking reg_req, which is when the access reaches the core. The write is
+       performed once or not at all and no other register changes. The RTL assertion
+       operands_held_in_access checks that the operands hold during the access.
    * - test=reg_reset_pulse
-     - rst_reg_n pulses of 0.3 to 1.6 ns at several phases, while a MAP read waits on a search
-       (the read is dropped and a later write is performed and read back), and 0 to 3 ck_phy
-       cycles after rst_phy_n falls (a cold reset at every phase).
+     - rst_reg_n pulses of 0.3 to 1.6 ns 0 to 3 ck_phy cycles after rst_phy_n falls (a cold
+       reset at every phase), and then while a MAP read waits on a search (the read is dropped
+       and a later write is performed and read back). The run stops after the first part when
+       that part fails.
 
 ``make repair-bench`` runs every case on the RTL. ``make repair-faults`` puts each of the nine
 faults that the bench was written for back into a copy of the RTL (tests/faults/repair_*) and

@@ -756,19 +756,81 @@ module trn_repair_tb;
 
   // A MAP read issued during a search must be served within 272 ck_quarter cycles of waiting,
   // with the next search queued and a lane map write in the cycle in which the search ends.
-  // Channel 0's search ends first, channel 1's is the one under test, and channel 3's waits in
-  // the queue behind it. Channel 0's update request gives the end of its search, and channel 1's
-  // ends SEARCH_CYCLES + 1 ck_quarter cycles later. Channel 2's request is held, and its one grant
-  // puts its map write in the last cycle of channel 1's search.
-  task automatic run_map_read();
+  // The first channel's search ends first, the tested channel's follows, and the queued
+  // channel's waits behind it. The first channel's update request gives the end of its search,
+  // and the tested channel's ends SEARCH_CYCLES + 1 ck_quarter cycles later. The held channel's
+  // request waits, and its one grant puts its map write in the last cycle of the tested search.
+  // The MAP read is of the held channel.
+  task automatic map_read_case(input int first, input int tested, input int queued, input int held,
+                               input real bound, input real idle_latency);
     logic [31:0] value;
+    logic [15:0] address;
     longint first_end;
     longint target;
     longint handshake;
     int length;
+    real latency;
+    string label;
+
+    label = $sformatf("MAP read of channel %0d during channel %0d's search", held, tested);
+    address = REG_MAP + 16'(held * 16'h1000) + 16'h0200;
+    set_ready(held, 1'b0);
+    start_sweeps(8'(1 << first) | 8'(1 << held), 8'h00);
+    #500.0;
+    start_sweeps(8'(1 << tested), 8'h00);
+    #1000.0;
+    start_sweeps(8'(1 << queued), 8'h00);
+
+    wait_sweep_end(first, 1'b1);
+    first_end = NEVER;
+    for (int i = 0; i < 4000 && first_end == NEVER; i++) begin
+      @(negedge ck_phy);
+      if (ctl_slot_valid[first])
+        first_end = cycle + SEARCH_END_LAG;
+    end
+    if (first_end == NEVER) begin
+      fail($sformatf("%s: channel %0d never asked for an update window after its search", label, first));
+      return;
+    end
+    wait_until(first_end);
+    reg_read_word(REG_SEARCH_CYCLES, value);
+    length = int'(value[9:0]);
+    target = first_end + 4 * (length + 1) - 4;
+    note($sformatf("channel %0d's search: %0d ck_quarter cycles, ended at ck_phy cycle %0d", first, length, first_end));
+
+    handshake = NEVER;
+    for (int p = 0; p < 2; p++)
+      if (target - MAP_WRITE_LAG[p] > cycle + 2 && phase_quarter_of(target - MAP_WRITE_LAG[p]) == p)
+        handshake = target - MAP_WRITE_LAG[p];
+    if (handshake == NEVER) begin
+      fail($sformatf("%s: no ck_half edge puts the map write at the end of the search", label));
+      return;
+    end
+    fork
+      begin
+        wait_until(handshake - 1);
+        set_ready(held, 1'b1);
+        @(negedge ck_phy);
+        set_ready(held, 1'b0);
+      end
+    join_none
+
+    // The read goes out at the tested search's read of map address C0.
+    wait_until(target + 4 - 4 * (length - 8'hC1));
+    reg_read_word(address, value);
+    latency = access_latency_ns;
+    note($sformatf("%s: reg_ack after %0.1f ns", label, latency));
+    if (latency > bound)
+      fail($sformatf("%s waited %0.1f ns, bound %0.1f ns (%0d ck_quarter cycles and %0.1f ns)",
+                     label, latency, bound, SEARCH_LIMIT, idle_latency));
+    ready_mask = '1;
+    wait_idle(8'hFF, label);
+  endtask
+
+  task automatic run_map_read();
+    logic [31:0] value;
     real idle_latency;
     real bound;
-    real latency;
 
     configure_short(8'hFF);
 
@@ -777,57 +839,8 @@ module trn_repair_tb;
     bound = idle_latency + SEARCH_LIMIT * quarter_ns() + 10.0;
     note($sformatf("MAP read with the engine idle: %0.1f ns, bound %0.1f ns", idle_latency, bound));
 
-    set_ready(2, 1'b0);
-    start_sweeps(8'h05, 8'h00);
-    #500.0;
-    start_sweeps(8'h02, 8'h00);
-    #1000.0;
-    start_sweeps(8'h08, 8'h00);
-
-    wait_sweep_end(0, 1'b1);
-    first_end = NEVER;
-    for (int i = 0; i < 4000 && first_end == NEVER; i++) begin
-      @(negedge ck_phy);
-      if (ctl_slot_valid[0])
-        first_end = cycle + SEARCH_END_LAG;
-    end
-    if (first_end == NEVER) begin
-      fail("channel 0 never asked for an update window after its search");
-      return;
-    end
-    wait_until(first_end);
-    reg_read_word(REG_SEARCH_CYCLES, value);
-    length = int'(value[9:0]);
-    target = first_end + 4 * (length + 1) - 4;
-    note($sformatf("channel 0's search: %0d ck_quarter cycles, ended at ck_phy cycle %0d", length, first_end));
-
-    handshake = NEVER;
-    for (int p = 0; p < 2; p++)
-      if (target - MAP_WRITE_LAG[p] > cycle + 2 && phase_quarter_of(target - MAP_WRITE_LAG[p]) == p)
-        handshake = target - MAP_WRITE_LAG[p];
-    if (handshake == NEVER) begin
-      fail("no ck_half edge puts channel 2's map write at the end of channel 1's search");
-      return;
-    end
-    fork
-      begin
-        wait_until(handshake - 1);
-        set_ready(2, 1'b1);
-        @(negedge ck_phy);
-        set_ready(2, 1'b0);
-      end
-    join_none
-
-    // The read goes out at channel 1's read of map address C0.
-    wait_until(target + 4 - 4 * (length - 8'hC1));
-    reg_read_word(REG_MAP + 16'h2000 + 16'h0200, value);
-    latency = access_latency_ns;
-    note($sformatf("MAP read during channel 1's search: reg_ack after %0.1f ns", latency));
-    if (latency > bound)
-      fail($sformatf("MAP read during a 2-D search waited %0.1f ns, bound %0.1f ns (%0d ck_quarter cycles and %0.1f ns)",
-                     latency, bound, SEARCH_LIMIT, idle_latency));
-    ready_mask = '1;
-    wait_idle(8'hFF, "map read");
+    map_read_case(0, 1, 3, 2, bound, idle_latency);
+    map_read_case(4, 5, 7, 6, bound, idle_latency);
   endtask
 
   // Retrain rounds: enabled idle channels start RETRAIN_STAGGER ck_quarter cycles apart, and
