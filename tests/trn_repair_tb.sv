@@ -498,18 +498,18 @@ module trn_repair_tb;
   endfunction
 
   // SEARCH TIMING
-  // A search of a sweep that finds the engine idle starts a fixed number of cycles after the
-  // sweep's last read window closes, and searches queued at that moment follow back to back, one
-  // ck_quarter cycle apart. A 2-D search reads map address a in its cycle a + 1, a phase search
-  // address 80 + a. The last eight cycles before the finish write the table, DQ 0 first. When the
-  // search writes DQ 0 and the lane is idle, the lane asks for its update window
-  // SEARCH_END_LAG ck_phy cycles before the search ends. A calibration search of channel 0
-  // measures that request on ctl_slot_valid and reads SEARCH_CYCLES, and the runs aim at cycles
-  // counted from the window close.
+  // Runs aim at cycles counted from the last read window of a sweep. A search that finds the
+  // engine idle starts a fixed time after that window, and searches queued together follow one
+  // ck_quarter cycle apart. A 2-D search reads map address a in its cycle a + 1 (a phase search
+  // address 80 + a), and its last eight cycles write the table, DQ 0 first. The lane asks for an
+  // update window SEARCH_END_LAG cycles before a search that wrote DQ 0 ends, so a calibration
+  // search gives the start from ctl_slot_valid and SEARCH_CYCLES.
   localparam int SEARCH_END_LAG = 8;            // ck_phy cycles
+  localparam int SEARCH_OVERHEAD = 14;          // ck_quarter cycles besides the map reads
+  localparam int AIM_MARGIN = 3;                // a reset this close to a table write may meet it
+
   // ck_phy cycles from a handshake to the lane's map write, by ck_half phase
   localparam int MAP_WRITE_LAG [2] = '{24, 26};
-  localparam int AIM_MARGIN = 3;                // ck_phy cycles from rst_phy_n to the table's reset
 
   longint search_start [2];                     // ck_phy cycles after the last window, by two_d
   int search_length [2];                        // SEARCH_CYCLES
@@ -563,7 +563,7 @@ module trn_repair_tb;
     search_start[two_d] = request - close + SEARCH_END_LAG - 4 * search_length[two_d];
     note($sformatf("%s calibration search: %0d ck_quarter cycles from ck_phy cycle %0d after the last window",
                    label, search_length[two_d], search_start[two_d]));
-    if (search_length[two_d] != 14 + sweep_reads(two_d) || search_start[two_d] < 0)
+    if (search_length[two_d] != SEARCH_OVERHEAD + sweep_reads(two_d) || search_start[two_d] < 0)
       fail($sformatf("%s calibration search: SEARCH_CYCLES %0d, start %0d cycles after the last window",
                      label, search_length[two_d], search_start[two_d]));
   endtask
