@@ -2,8 +2,8 @@
 # Plants each fault of a list in its own copy of rtl/ and runs one run of a bench on it.
 # usage: plant_faults.sh BUILD BENCH_TOP BENCH_FILE THREADS "CLEAN_RUNS" FAULT:RUN...
 # The unpatched RTL must pass every clean run, and each patched copy must end its run in BENCH
-# FAIL. A patch that does not apply, a copy that does not build, a crash, a hang or a run without
-# a verdict is a miss.
+# FAIL or on a failed RTL assertion. A patch that does not apply, a copy that does not build, a
+# crash, a hang or a run without a verdict is a miss.
 set -u
 build=$1; bench_top=$2; bench_file=$3; threads=$4; clean_runs=$5
 shift 5
@@ -23,7 +23,9 @@ bench_run() {
   local status=$?
   local verdict
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$1/$2.log" | tail -1 | cut -c7-10)
-  if [ $status -ne 0 ]; then echo "exit $status"
+  # A failed RTL assertion stops the run before the bench can give its verdict.
+  if grep -q 'Assertion failed' "$1/$2.log"; then echo "FAIL"
+  elif [ $status -ne 0 ]; then echo "exit $status"
   elif [ -z "$verdict" ]; then echo "no verdict"
   else echo "$verdict"; fi
 }
