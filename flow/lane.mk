@@ -105,9 +105,8 @@ $(eval $(call lane_stage,4_3_cts_fast,flow/scripts/repair.tcl,$(LANE_BUILD)/4_2_
 $(eval $(call lane_stage,5_1_groute_slow,flow/scripts/groute.tcl,$(LANE_BUILD)/4_3_cts_fast.odb $(LANE_POST_CTS),slow))
 $(eval $(call lane_stage,5_2_groute_fast,flow/scripts/groute.tcl,$(LANE_BUILD)/5_1_groute_slow.odb $(LANE_POST_CTS),fast))
 $(eval $(call lane_stage,5_3_droute,flow/scripts/droute.tcl,$(LANE_BUILD)/5_2_groute_fast.odb $(LANE_POST_CTS),slow))
-$(eval $(call lane_stage,5_4_eco_slew,flow/scripts/lane_eco_slew.tcl,$(LANE_BUILD)/5_3_droute.odb $(LANE_POST_CTS) flow/scripts/eco_procs.tcl,slow))
-$(eval $(call lane_stage,5_5_eco_droute,flow/scripts/droute.tcl,$(LANE_BUILD)/5_4_eco_slew.odb $(LANE_POST_CTS),slow))
-$(eval $(call lane_stage,6_1_finish,flow/scripts/finish.tcl,$(LANE_BUILD)/5_5_eco_droute.odb $(LANE_POST_CTS),slow))
+$(eval $(call lane_stage,5_4_eco_slew,flow/scripts/lane_eco_slew.tcl,$(LANE_BUILD)/5_3_droute.odb $(LANE_POST_CTS),slow))
+$(eval $(call lane_stage,6_1_finish,flow/scripts/finish.tcl,$(LANE_BUILD)/5_4_eco_slew.odb $(LANE_POST_CTS),slow))
 
 # Each stage's corner, input and output reach its script through the environment.
 $(LANE_BUILD)/4_2_cts_slow.odb: export LANE_CORNER = slow
@@ -122,10 +121,8 @@ $(LANE_BUILD)/5_3_droute.odb: export LANE_CORNER = slow
 $(LANE_BUILD)/5_3_droute.odb: export STAGE_INPUT = $(LANE_BUILD)/5_2_groute_fast.odb
 $(LANE_BUILD)/5_4_eco_slew.odb: export LANE_CORNER = slow
 $(LANE_BUILD)/5_4_eco_slew.odb: export STAGE_INPUT = $(LANE_BUILD)/5_3_droute.odb
-$(LANE_BUILD)/5_5_eco_droute.odb: export LANE_CORNER = slow
-$(LANE_BUILD)/5_5_eco_droute.odb: export STAGE_INPUT = $(LANE_BUILD)/5_4_eco_slew.odb
 $(LANE_BUILD)/6_1_finish.odb: export LANE_CORNER = slow
-$(LANE_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(LANE_BUILD)/5_5_eco_droute.odb
+$(LANE_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(LANE_BUILD)/5_4_eco_slew.odb
 
 # The stage scripts shared with the top read these.
 $(LANE_BUILD)/%.odb: export STAGE_OPEN = flow/scripts/lane_open_corners.tcl

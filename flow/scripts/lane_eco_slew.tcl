@@ -1,39 +1,61 @@
 # SLEW ECO ON THE ROUTED LANE
 # The estimates of the global route put the test_mode port buffer's 25 clock-gate SE pins just
-# under the 320-ps limit at SS, and extraction of the routed lane 0.2 ps over it. Slew and
-# capacitance are repaired here on the extracted routes, with margin, inside one incremental global
-# route, and only the nets whose terminals or cells changed lose their wires for the detailed route
-# that follows.
+# under the 320-ps limit at SS, and extraction of the routed lane 0.2 ps over it. On the extracted
+# routes, the driver of every pin over 90% of its limit takes the SLVT master of its cell. The
+# flavours share their layout, so no wire changes and the stage needs no routing.
 set input_db $::env(STAGE_INPUT)
 source $::env(STAGE_OPEN)
-source flow/scripts/eco_procs.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $::env(STAGE_REPORTS)/eco_slew_routed.spef
 write_spef $spef
 read_tree_constraints [list read_spef $spef]
-report_check_types -max_slew -max_capacitance -violators
-eco_snapshot $::env(STAGE_REPORTS)/eco_slew_snapshot.txt
-set masters_before [eco_masters]
+report_check_types -max_slew -violators
 
-# REPAIR
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-eco_legalize $masters_before
-global_connect
+# DRIVERS TO SWAP
+# The pins over the limit are read from the slew report.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 
-set block [ord::get_db_block]
-set changed [eco_changed_nets $::env(STAGE_REPORTS)/eco_slew_snapshot.txt]
-puts "ECO: [llength $changed] nets to route again"
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set_max_transition 288 [current_design]
+set drivers {}
+foreach pin [slew_violators] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst ni $drivers} {
+      lappend drivers $inst
+    }
   }
 }
-global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_eco_slew.rpt
 
-estimate_parasitics -global_routing
+set db [ord::get_db]
+foreach inst $drivers {
+  set name [[$inst getMaster] getName]
+  set slvt [$db findMaster [regsub {_(L|R|SL)$} $name _SL]]
+  if {$slvt eq "NULL"} {
+    error "no SLVT master for [$inst getName] ($name)"
+  }
+  $inst swapMaster $slvt
+  puts "ECO: [$inst getName] $name -> [$slvt getName]"
+}
+puts "ECO: [llength $drivers] drivers swapped to SLVT"
+
+# The limit is the library's 320 ps again, and nothing may stay over it.
+set_max_transition 320 [current_design]
 report_check_types -max_slew -max_capacitance -violators
+set over [llength [slew_violators]]
+if {$over} {
+  error "$over pins still over their slew limit after the SLVT swap"
+}
 write_db $::env(STAGE_OUTPUT)
