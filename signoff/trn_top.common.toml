@@ -116,7 +116,7 @@ reason = "the register request (ck_reg to ck_quarter) and the core's acknowledge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_port_reset_sync.stage2"]
+from = ["u_clock_reset.u_port_reset_sync.rst_sync_n"]
 reason = "the ck_reg side's synchronized port reset, taken into ck_quarter by a two-flop synchronizer that rst_reg_n clears at once, so the register core leaves reset only after the request flop is cleared"
 
 [[crossing]]
