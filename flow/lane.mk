@@ -105,7 +105,19 @@ $(eval $(call lane_stage,4_3_cts_fast,flow/scripts/repair.tcl,$(LANE_BUILD)/4_2_
 $(eval $(call lane_stage,5_1_groute_slow,flow/scripts/groute.tcl,$(LANE_BUILD)/4_3_cts_fast.odb $(LANE_POST_CTS),slow))
 $(eval $(call lane_stage,5_2_groute_fast,flow/scripts/groute.tcl,$(LANE_BUILD)/5_1_groute_slow.odb $(LANE_POST_CTS),fast))
 $(eval $(call lane_stage,5_3_droute,flow/scripts/droute.tcl,$(LANE_BUILD)/5_2_groute_fast.odb $(LANE_POST_CTS),slow))
-$(eval $(call lane_stage,5_4_eco_slew,flow/scripts/lane_eco_slew.tcl,$(LANE_BUILD)/5_3_droute.odb $(LANE_POST_CTS),slow))
+
+# SLEW ECO
+# A plan session on the extracted routes names the drivers to swap, and a second session swaps
+# them on the routed database, which the extraction would alter.
+$(LANE_BUILD)/stamps/5_4_eco_slew: $(LANE_BUILD)/5_3_droute.odb flow/scripts/lane_eco_slew_plan.tcl \
+                                   flow/scripts/lane_eco_slew.tcl $(LANE_POST_CTS) $(LANE_COMMON) lane-force
+	$(call lane_stamp,$(LANE_COMMON_SETTINGS) slow)
+
+$(LANE_BUILD)/5_4_eco_slew.odb: $(LANE_BUILD)/stamps/5_4_eco_slew
+	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_4_eco_slew_plan.log flow/scripts/lane_eco_slew_plan.tcl
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_4_eco_slew.log flow/scripts/lane_eco_slew.tcl
+
 $(eval $(call lane_stage,6_1_finish,flow/scripts/finish.tcl,$(LANE_BUILD)/5_4_eco_slew.odb $(LANE_POST_CTS),slow))
 
 # Each stage's corner, input and output reach its script through the environment.
@@ -121,6 +133,7 @@ $(LANE_BUILD)/5_3_droute.odb: export LANE_CORNER = slow
 $(LANE_BUILD)/5_3_droute.odb: export STAGE_INPUT = $(LANE_BUILD)/5_2_groute_fast.odb
 $(LANE_BUILD)/5_4_eco_slew.odb: export LANE_CORNER = slow
 $(LANE_BUILD)/5_4_eco_slew.odb: export STAGE_INPUT = $(LANE_BUILD)/5_3_droute.odb
+$(LANE_BUILD)/5_4_eco_slew.odb: export ECO_SLEW_PLAN = $(LANE_BUILD)/reports/eco_slew_plan.txt
 $(LANE_BUILD)/6_1_finish.odb: export LANE_CORNER = slow
 $(LANE_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(LANE_BUILD)/5_4_eco_slew.odb
 

@@ -70,3 +70,53 @@ where a wrong aim could pass. The operand hold of the register crossing cannot b
 ports in RTL simulation, so an RTL assertion (operands_held_in_access in trn_top) checks it.
 ``make repair-faults`` plants each mend's reverse in a copy of the RTL; every run fails on the RTL
 before its mend and passes after it.
+
+Lane layout
+-----------
+
+The lane was built again from synthesis on the RTL of e23a0be (the last RTL change) with the
+flow of release 2.1. At 36
+Gbps its global route met setup by +209.5 ps at FF and hold by +10.0 ps, with 30 hold buffers in
+the fast session. Its first sign-off, on the routed lane without the ECO stage, passed every check
+but electrical at both grades::
+
+  fail slew/func/SS: 2 pins over; worst _20480_/SE 0.3202 ns (at most 0.32), _20472_/SE 0.32 ns (at most 0.32)
+
+The test_mode port buffer (BUFx2, LVT) drives the SE pins of the lane's 25 clock gates, and the
+global route's estimates had put them under the limit. A scripted ECO stage on the routed lane now
+gives the driver of every pin over 90% of its limit on the extracted routes the SLVT master of its
+cell, which shares its layout. The first version repaired the net with two new buffers and an
+incremental detailed route, which crashed after its first pass (DRT checkConnectivity on
+phy_code[10]). The second swapped the masters in the session that had extracted the routes, and
+its database gave 8,843 V1.M2.EN.2 and 7,625 M2 minimum-area misses in sign-off's DRC and routing
+checks, because extraction rewrites the wires' encoding. In the stage as it stands, a plan session
+extracts, picks the drivers and checks the result, and a second session makes the swaps on the
+routed database as written. The only change in the final DEF is input1219, BUFx2 LVT to SLVT, and
+the SE pins read 292.9 ps on the extracted routes.
+
+The top was built on lane views written before the ECO stage. The views from the final lane differ
+from them only in the capacitance of the test_mode pin (0.7569 fF against 0.7434 fF at SS), and
+the top's sign-off reads the final lane's views.
+
+Top layout
+----------
+
+The top was built from the same RTL on those views, with the clock stage of release 2.1, in
+which each SRAM clock gate now heads its own branch beside the common SRAM root.
+
+- The clock stage put the SRAMs 61 to 68 ps ahead of the ck_quarter register mean at SS, and the
+  gated search branch within 10.3 ps of the free ck_quarter registers. The worst clock-pin slew
+  at TT was 55.0 ps (limit 60 ps), against 128.7 ps at the SRAM gates with the gates in place of
+  the first repeater.
+- The first global route overflowed by 29 on M4, all in one row of gcells at y = 162.5 um over
+  map 3's SRAM (capacity 6, usage 7). Two test routes of the clock stage's database, without the
+  pin-access step, had no overflow, and detailed routing was started on the overflowed route: its
+  first pass ended with no violation.
+- Hold buffers: 383 in the clock stage, 463 at global route (6, 187, 90 and 180 in the four
+  sessions) and 44 in one ECO round, 890 in all. Release 2.0's clean run had 1,205 at global
+  route.
+- The final check before the ECO failed on two hold paths in the shift constraints at SS (-0.3
+  ps from phy_sync, -1.4 ps into a slot scheduler's scan input) and on one clock pin of the
+  search branch at 108.3 ps at TT. The ECO round split that leaf, put in 44 hold buffers and routed
+  104 nets again, and its result passed the final check: setup at SS +30.6 ps (ck_phy), +57.9 ps
+  (ck_half) and +14.5 ps (ck_quarter) at 36 Gbps, hold at least +4.9 ps, worst clock pin 45.1 ps.
