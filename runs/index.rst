@@ -379,3 +379,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 30 (M4)
      - 
      - 30,182 cells; top registers about 30 ps later against the lanes than in release 2.0
+   * - Lane after the port and register-crossing repairs (run record Port and register-crossing repairs)
+     - 4c443b5
+     - trn_lane and trn_lane_36g SIGNOFF PASS (27 each, power goals included)
+     - 36 Gbps: lane SS +95.9. 32 Gbps: lane SS +136.9
+     - 0
+     - +7.8
+     - 0
+     - 0 (drc)
+     - lane 2,281.5 um2 of cells, 12,159 cells after synthesis; power 1.890 / 2.131 mW; IR 0.125% / 0.142%; one ECO stage (test_mode port buffer to SLVT)
