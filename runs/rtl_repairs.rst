@@ -120,3 +120,56 @@ which each SRAM clock gate now heads its own branch beside the common SRAM root.
   search branch at 108.3 ps at TT. The ECO round split that leaf, put in 44 hold buffers and routed
   104 nets again, and its result passed the final check: setup at SS +30.6 ps (ck_phy), +57.9 ps
   (ck_half) and +14.5 ps (ck_quarter) at 36 Gbps, hold at least +4.9 ps, worst clock pin 45.1 ps.
+
+Sign-off and own checks
+-----------------------
+
+Both lane grades passed sign-off (``signoff run --record``, 27 checks each, power goals included)
+on the lane with its ECO stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane
+     - 32 Gbps
+     - 36 Gbps
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS / hold at FF
+     - +136.9 / +7.8 ps
+     - +95.9 / +7.8 ps
+   * - Power, IR drop
+     - 1.890 mW, 0.125%
+     - 2.131 mW, 0.142%
+   * - Mutants (all / control)
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+
+The top's first sign-off runs, started while the lane's were still running, stopped power and IR
+on the missing lane report and failed crossings on one unlisted crossing: the ck_reg side's
+synchronized reset into the register core's new synchronizer, whose entry named the register as
+the RTL does (stage2), not as the netlist does (rst_sync_n). The entry was corrected and the
+crossings check passed 7 of 7, and both top runs were started again once the lane reports were
+written.
+
+The top's sign-off runs at both grades (trn_top and trn_top_36g) on these databases had not
+finished when this was written; every check that had reported by then passed.
+
+The own checks on these databases:
+
+- ``make sim-checks`` passed: scan shift through all lane and top chains, the four-state reset
+  simulation at all four release phases, and the divider-phase simulation.
+- ``make timing-checks`` failed. The flat timing of the whole hierarchy at 32 Gbps met setup
+  (func SS +109.4 ps) but missed hold at FF by 1.9 ps on 37 endpoints in both modes (TNS -32.3
+  ps), all on the lanes' map writes into the map controls' write buffers (worst
+  u_lane_1/u_map_xfer.map_data[47] to u_map_ctl_1.ram_wd[47]). The sign-off's own slack check,
+  which times the lanes by their views, passed these paths. They are left open: mending them
+  needs hold buffers planned from flat timing in another ECO round on the top.
+- The port rule of the flat timing check, restored for this release, read 4,032 PHY ports on
+  their lane pins and 185 other ports behind one top buffer each, and failed on one port:
+  scan_en, whose net meets two hold buffers and a fanout buffer (hold7588, hold6729,
+  fanout1025), placed there by the hold and fanout repairs. This is a miss of the present layout,
+  left open. The bad input of the check (reg_ack
+  and ctl_slot_ready[3] on AND2 gates) fails it as required.
