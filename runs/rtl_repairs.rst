@@ -161,7 +161,8 @@ The own checks on these databases:
 
 - ``make sim-checks`` passed: scan shift through all lane and top chains, the four-state reset
   simulation at all four release phases, and the divider-phase simulation.
-- ``make timing-checks`` failed. The flat timing of the whole hierarchy at 32 Gbps met setup
+- ``make timing-checks`` failed in three of its six checks (Vt mix and the lane utilization band
+  passed). The flat timing of the whole hierarchy at 32 Gbps met setup
   (func SS +109.4 ps) but missed hold at FF by 1.9 ps on 37 endpoints in both modes (TNS -32.3
   ps), all on the lanes' map writes into the map controls' write buffers (worst
   u_lane_1/u_map_xfer.map_data[47] to u_map_ctl_1.ram_wd[47]). The sign-off's own slack check,
@@ -173,3 +174,22 @@ The own checks on these databases:
   fanout1025), placed there by the hold and fanout repairs. This is a miss of the present layout,
   left open. The bad input of the check (reg_ack
   and ctl_slot_ready[3] on AND2 gates) fails it as required.
+- The clock-arrival check at crossing flops (100 ps allowed at SS) failed on six classes::
+
+    lane ck_half -> ck_phy: 129.5 ps at u_lane_7/u_cmd_serializer.grant_delayed -> u_lane_7/_20465_/ENA, 8 of 192 paths
+    lane ck_phy -> ck_quarter: 101.6 ps at u_lane_2/u_read_window.window_busy -> u_lane_2/_20476_/ENA, 8 of 7080 paths
+    lane ck_quarter -> ck_phy: 121.7 ps at u_lane_7/u_sweep_seq.request_update -> u_lane_7/_20465_/ENA, 8 of 1328 paths
+    top ck_phy -> ck_half: 100.5 ps at u_clock_reset.rst_n -> u_slot_1.grant_count[3]/D, 2 of 160 paths
+    top ck_phy -> ck_quarter: 145.2 ps at u_clock_reset.rst_n -> u_table.u_sram/we_in, 107 of 633 paths
+    top to lane ck_phy -> ck_phy: 106.3 ps at u_clock_reset.lane_rst_cold_n -> u_lane_5/lane_rst_cold_n/D, 4 of 24 paths
+
+  The lane classes end on the enables of the release 2.1 clock gates, which the check now counts
+  as crossing flops, and the worst top class is the reset's new path into the table SRAM's write
+  enable (the mend of the warm reset after a table write), whose clock stands about 60 ps ahead of
+  the registers. Setup and hold of these paths pass in flat timing and in sign-off. They are left
+  open.
+- The insertion check failed on the ck_phy skew across the hierarchy at SS, 115.7 ps (from
+  u_lane_5/u_compare_count.g_eye[5].low_count[2] to u_clock_reset.u_phy_reset_sync.stage1)
+  against 100 ps. Left open.
+- The hand-off views (``make handoff-all``) were not written from these databases.
+
