@@ -388,3 +388,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - lane 2,281.5 um2 of cells, 12,159 cells after synthesis; power 1.890 / 2.131 mW; IR 0.125% / 0.142%; one ECO stage (test_mode port buffer to SLVT)
+   * - Top after the port and register-crossing repairs (run record Port and register-crossing repairs)
+     - 4c443b5
+     - trn_top and trn_top_36g SIGNOFF FAIL on faults alone (one planted patch no longer applies); parasitics and electrical open on their 'tool:' rows; own timing checks fail
+     - 36 Gbps: top SS +14.5. 32 Gbps: top SS +109.4
+     - 0
+     - +4.9 (sign-off); -1.9 in flat timing
+     - 29 (M4) at the first global route
+     - 0 (drc)
+     - one ECO round (44 hold buffers), 890 hold buffers in all; power 30.875 / 33.075 mW (68.9 / 76.0 in release 2.0)

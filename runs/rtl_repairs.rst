@@ -154,8 +154,34 @@ the RTL does (stage2), not as the netlist does (rst_sync_n). The entry was corre
 crossings check passed 7 of 7, and both top runs were started again once the lane reports were
 written.
 
-The top's sign-off runs at both grades (trn_top and trn_top_36g) on these databases had not
-finished when this was written; every check that had reported by then passed.
+The top's sign-off (``signoff run --record -D lane_views``, both grades) ends in SIGNOFF FAIL on
+one check, faults: the planted fault start_both_bits_phase (tests/faults) no longer applies to
+trn_retrain.sv, whose retrain round the repairs rewrote, so that fault was not run. Every other
+check passed, with parasitics and electrical open on their 'tool:' rows. The patch must be
+written again for the new round logic and the top signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top
+     - 32 Gbps
+     - 36 Gbps
+   * - Verdict
+     - SIGNOFF FAIL (faults), 27 passed
+     - SIGNOFF FAIL (faults), 27 passed
+   * - Setup at SS / hold
+     - +109.4 / +4.9 ps
+     - +14.5 / +4.9 ps
+   * - Power (goal)
+     - 30.875 mW (46 mW)
+     - 33.075 mW (51 mW)
+   * - IR drop
+     - 0.56%
+     - not read
+   * - Cells after synthesis, cell area
+     - 23,812, 4,143.3 um2
+     - same layout
 
 The own checks on these databases:
 
