@@ -161,23 +161,27 @@ $(TOP_BUILD)/6_1_finish.odb: export STAGE_INPUT = $(TOP_BUILD)/5_5_droute.odb
 # slew, splits those clock leaves and puts in, for each pin, the largest count inside one
 # incremental global route, so that only the nets that change are routed again. Detailed route and finish
 # follow, and the check sessions judge every mode and corner on the new extraction.
-TOP_ECO_COMMON = flow/scripts/eco_procs.tcl $(TOP_POST_CTS)
+TOP_ECO_COMMON = flow/scripts/eco_procs.tcl flow/scripts/top_checks.tcl $(TOP_POST_CTS)
 TOP_ECO_SESSIONS = flow_fast flow_slow flow_shift_fast flow_shift_slow
 TOP_ECO_MARGIN = 5
+# Hold from a lane pin is held to TOP_LANE_HOLD_MARGIN in the final check, and the ECO pads such
+# paths to that and TOP_ECO_MARGIN on top, since flat timing read them up to 8.8 ps worse than the
+# lanes' views (final check, flow/scripts/top_final_check.tcl).
+TOP_LANE_HOLD_MARGIN = 10
 
 # One round: $(1) the plan's stamp, $(2) the stage it mends, $(3) the plan folder, and $(4) to $(6)
 # the round's global route, detailed route and finish.
 define top_eco_round
 $(TOP_BUILD)/stamps/$(1): $(TOP_BUILD)/$(2).odb flow/scripts/top_eco_hold.tcl flow/scripts/top_clock_slew.tcl \
                           $(TOP_ECO_COMMON) $(TOP_COMMON) top-force
-	$$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN))
+	$$(call top_stamp,$(TOP_DONT_USE) $(TOP_ECO_SESSIONS) $(TOP_ECO_MARGIN) $(TOP_LANE_HOLD_MARGIN))
 
 $(TOP_BUILD)/$(3)/plans.txt: $(TOP_BUILD)/stamps/$(1)
 	@mkdir -p $(TOP_BUILD)/$(3) $(TOP_BUILD)/logs
 	rm -f $$@ $(TOP_BUILD)/$(3)/plan_*
 	for session in $(TOP_ECO_SESSIONS); do \
 	  mode=$$$${session%_*}; corner=$$$${session##*_}; \
-	  ECO_MODE=$$$$mode TOP_CORNER=$$$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) STAGE_INPUT=$(TOP_BUILD)/$(2).odb \
+	  ECO_MODE=$$$$mode TOP_CORNER=$$$$corner ECO_MARGIN=$(TOP_ECO_MARGIN) ECO_LANE_MARGIN=$(TOP_LANE_HOLD_MARGIN) STAGE_INPUT=$(TOP_BUILD)/$(2).odb \
 	    STAGE_OPEN=flow/scripts/top_open_corners.tcl \
 	    ECO_SPEF=$(TOP_BUILD)/$(2).spef ECO_PLAN=$(TOP_BUILD)/$(3)/plan_$$$$session \
 	    $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_$$$$session.log flow/scripts/top_eco_hold.tcl || exit 1; \
@@ -249,7 +253,7 @@ define top_final_check
 ( status=0; \
   for session in $(TOP_CHECK_SESSIONS); do \
     mode=$${session%_*}; corner=$${session##*_}; \
-    CHECK_MODE=$$mode TOP_CORNER=$$corner STAGE_INPUT=$(2)/$(1).odb CHECK_SPEF=$(2)/$(1).spef \
+    CHECK_MODE=$$mode TOP_CORNER=$$corner CHECK_LANE_MARGIN=$(TOP_LANE_HOLD_MARGIN) STAGE_INPUT=$(2)/$(1).odb CHECK_SPEF=$(2)/$(1).spef \
       CHECK_REPORT=$(2)/reports/check_$(1)_$$session.txt STAGE_OPEN=flow/scripts/top_open_corners.tcl \
       STAGE_CLOCKS='ck_phy ck_half ck_quarter ck_reg' \
       $(TOP_OPENROAD) -log $(2)/logs/check_$(1)_$$session.log flow/scripts/top_final_check.tcl || status=1; \
@@ -285,7 +289,7 @@ TOP_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 # The routed top is final when it passes the final check. Otherwise the ECO mends it; when the
 # first round's result fails, the second round mends that, and its result must pass.
 $(TOP_BUILD)/stamps/final_check: $(TOP_BUILD)/6_1_finish.odb $(TOP_CHECK_SCRIPTS) top-force
-	$(call top_stamp,)
+	$(call top_stamp,$(TOP_LANE_HOLD_MARGIN))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final_check $(TOP_BUILD)/reports/slot_place.txt $(TOP_BUILD)/reports/slot_groute.txt
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs

@@ -104,10 +104,35 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# GATE DELAY
+# One buffer goes ahead of a clock gate's clock pin, next to the gate, so that the gate itself
+# arrives later by the buffer's delay.
+proc insert_gate_delay {gate_name master_name index} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set delayed_net [odb::dbNet_create $block "${gate_name}_clock_delayed$index"]
+  $delayed_net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $delayed_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${gate_name}_clock_delay$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # BRANCH BALANCE
 # The gated branches of a clock and its free flops are padded, the earlier side at its root, until
-# every gated branch lies within 10 ps of the free flops. A gated branch is padded right after its
-# gate, where the buffers toggle only while the gate is open. The free flops are padded behind the
+# every gated branch lies within 10 ps of the free flops. A gated branch is padded ahead of its
+# gate's clock pin, so that the gate arrives as late as the pads allow: padded behind the gate, on
+# the layout of release 2.1's repairs, the gate of the read window's latency count stood 129.5 ps
+# ahead of the ck_half and ck_quarter registers that drive its enable at SS in flat timing, over
+# the 100 ps that the skew target allows at crossing flops. The pads then toggle with the clock
+# whether the gate is open or not. The free flops are padded behind the
 # buffer that the tree builder gives them alone under the root, ahead of the clock gates, with a
 # copy of that buffer: a BUFx2 there, driving the 801 free ck_quarter flops' tree, added 25 ps at a
 # step and took 11 more pads on the gated ck_quarter branches. HELD, if given, is a gated branch that must not end up after the mean
@@ -145,7 +170,7 @@ proc balance_branches {clock root {held ""}} {
       if {$branch eq "free"} {
         dict lappend pads free [insert_root_delay [$free_root getName] Y [[$free_root getMaster] getName] $round]
       } else {
-        dict lappend pads $branch [insert_root_delay $branch GCLK BUFx2_ASAP7_75t_L $round]
+        dict lappend pads $branch [insert_gate_delay $branch BUFx2_ASAP7_75t_L $round]
       }
     }
 

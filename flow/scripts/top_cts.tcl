@@ -281,11 +281,16 @@ set lane_pin_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arr
 set target [expr {$lane_pin_mean + $::env(TOP_LANE_CLOCK_LATENCY)}]
 puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps" $lane_pin_mean $target]
 
-# The PHY budgets at the top count from the top's own ck_phy registers. Their delay chain scales
-# less from SS to FF than the lanes' trees, so with the target met at SS they came 48 ps ahead of
-# the lanes' flops at FF, and the receive inputs missed hold there by 6.8 ps. They are set 25 ps
-# after the target at SS, which the command outputs' hold at SS can spare.
-set phy_offset 25.0
+# The PHY budgets at the top count from the top's own ck_phy registers, whose delay chain scales
+# more from SS to FF than the lanes' trees. Set 25 ps after the target here, on the 4c443b5 layout
+# they came out 39 ps later still once routed and extracted (the chain's last stages drive long
+# wires): in flat timing at SS they stood 84 ps after the lanes' flops, which put the ck_phy skew
+# across the hierarchy at 115.7 ps and the reset register 145.2 ps after the table SRAM's clock, over
+# the 100 ps of the skew target, while at FF they were 17 ps after the lanes' flops. The receive
+# inputs' hold at FF, which an earlier ck_phy reference costs, had 51.6 ps on that layout. They are
+# set 40 ps before the target here, which should put them near the lanes' flops at SS once routed
+# and some 20 ps ahead of them at FF.
+set phy_offset -40.0
 
 # The lanes' map writes into the map controls are hold paths at FF. With the ck_quarter registers
 # 12 ps after the target at SS (12 ps before the lanes' registers at FF), global route put 1,941

@@ -72,15 +72,36 @@ proc hold_slack {pin} {
 }
 
 set margin $::env(ECO_MARGIN)
+
+# Paths that start at a lane pin get the lane margin on top: flat timing, with the lanes' own
+# netlists and parasitics, read hold on them up to 8.8 ps worse than the lanes' views do (the lanes'
+# map writes into the map controls at FF on the 4c443b5 layout: -1.9 ps flat, +6.9 ps here).
+set lane_margin $::env(ECO_LANE_MARGIN)
+proc endpoint_margin {path} {
+  if {[regexp {^u_lane_\d+/} [get_full_name [get_property $path startpoint]]]} {
+    return [expr {$::margin + $::lane_margin}]
+  }
+  return $::margin
+}
 set buffer_cell BUFx2_ASAP7_75t_R
 set max_buffers 6
 
 # TARGETS
 set targets [dict create]
 set skipped {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $margin] {
+set lane_outputs [get_pins -quiet u_lane_*/* -filter "direction == output"]
+set short_paths [concat \
+  [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] \
+  [find_timing_paths -path_delay min -from $lane_outputs -group_path_count 100000 -endpoint_path_count 1 \
+     -slack_max [expr {$margin + $lane_margin}]]]
+foreach path $short_paths {
   set pin [get_property $path endpoint]
+  if {[dict exists $targets [get_full_name $pin]]} {
+    set entry [dict get $targets [get_full_name $pin]]
+    if {[dict get $entry extracted] - [dict get $entry margin] <= [get_property $path slack] - [endpoint_margin $path]} {
+      continue
+    }
+  }
   set name [get_full_name $pin]
   set net [get_nets -quiet -of_objects $pin]
   if {[get_property $pin is_port]} {
@@ -91,17 +112,17 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     lappend skipped [list $name [get_property $path slack] "PHY input, left to the lane"]
     continue
   }
-  dict set targets $name [dict create pin $pin extracted [get_property $path slack]]
+  dict set targets $name [dict create pin $pin extracted [get_property $path slack] margin [endpoint_margin $path]]
 }
 estimate_parasitics -placement
 dict for {name entry} $targets {
   set before [hold_slack [dict get $entry pin]]
   dict set targets $name before $before
   dict set targets $name now $before
-  dict set targets $name target [expr {$before + $margin - [dict get $entry extracted]}]
+  dict set targets $name target [expr {$before + [dict get $entry margin] - [dict get $entry extracted]}]
   dict set targets $name added 0
 }
-puts "ECO hold, $::top_mode at $corner: [dict size $targets] endpoints under $margin ps, [llength $skipped] left alone"
+puts "ECO hold, $::top_mode at $corner: [dict size $targets] endpoints under $margin ps ($margin + $lane_margin ps from a lane pin), [llength $skipped] left alone"
 
 # PADDING
 # In rounds: each round puts one buffer ahead of every endpoint still short of its target, and the

@@ -10,6 +10,7 @@ set input_db $::env(STAGE_INPUT)
 set ::top_mode flow
 source $::env(STAGE_OPEN)
 source flow/scripts/eco_procs.tcl
+source flow/scripts/top_checks.tcl
 
 remove_fillers
 eco_snapshot $::env(ECO_SNAPSHOT)
@@ -106,6 +107,7 @@ dict for {name master_name} $setup_swaps {
 }
 puts "ECO: [dict size $setup_swaps] cells swapped to SLVT for setup"
 
+restore_port_buffers
 eco_legalize $masters_before
 global_connect
 

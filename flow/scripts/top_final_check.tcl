@@ -1,6 +1,7 @@
 # FINAL CHECK
 # The routed top with the flow's own extraction, one session a mode and corner: setup and hold in
-# every clock group, and at the slow corner slew and capacitance. The stage fails on any violation.
+# every clock group, hold from the lanes' pins against the lane margin, and at the slow corner slew
+# and capacitance. The stage fails on any violation.
 set input_db $::env(STAGE_INPUT)
 set ::top_mode $::env(CHECK_MODE)
 source $::env(STAGE_OPEN)
@@ -24,6 +25,27 @@ foreach clock $::env(STAGE_CLOCKS) {
         [get_full_name [get_property $worst endpoint]]]
     }
   }
+}
+
+# Hold on paths that start at a lane pin is held to the lane margin, since flat timing, with the
+# lanes' own netlists and parasitics, read those paths up to 8.8 ps worse than the lanes' views.
+set lane_margin $::env(CHECK_LANE_MARGIN)
+set lane_paths [find_timing_paths -path_delay min -from [get_pins -quiet u_lane_*/* -filter "direction == output"] \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max $lane_margin]
+set worst ""
+foreach path [find_timing_paths -path_delay min -from [get_pins -quiet u_lane_*/* -filter "direction == output"] \
+    -group_path_count 1] {
+  if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+    set worst $path
+  }
+}
+puts $report [format "%-10s %-5s from lanes hold  worst %8s ps  endpoints under the lane margin of %s ps: %d" \
+  $::top_mode $corner [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}] $lane_margin \
+  [llength $lane_paths]]
+if {[llength $lane_paths]} {
+  incr failures [llength $lane_paths]
+  puts $report [format "  worst path %s -> %s" [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
 }
 close $report
 puts [exec cat $::env(CHECK_REPORT)]

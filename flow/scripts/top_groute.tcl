@@ -25,6 +25,7 @@ if {$corner eq "slow" && $::top_mode eq "flow"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 repair_timing -hold -hold_margin 10 -setup_margin 5
+restore_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_$corner.rpt
 estimate_parasitics -global_routing
@@ -34,6 +35,7 @@ estimate_parasitics -global_routing
 if {$corner eq "slow"} {
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 20
+  restore_port_buffers
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_${corner}_2.rpt
   estimate_parasitics -global_routing
