@@ -212,7 +212,10 @@ proc clock_buffer {net loads cell x y name} {
 
 # BRANCH BALANCE
 # A branch is padded ahead of its head: for the free registers, the first buffer below the
-# ck_quarter gate under which no register gate stands, and for a register gate, its clock pin.
+# ck_quarter gate under which no register gate stands, and for a register gate, its clock pin. A
+# buffer with no free register below it (a pad ahead of a register gate) is passed over: taken
+# for the free registers' path when it came first among the gate's loads, it stopped the clock
+# stage on the lanes of 765e9d6, whose first round padded the search's gate.
 proc free_head {net} {
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
@@ -220,6 +223,9 @@ proc free_head {net} {
       continue
     }
     lassign [clock_tree [driven_net $inst]] nets gates registers
+    if {!$registers} {
+      continue
+    }
     set register_gates 0
     foreach gate $gates {
       incr register_gates [expr {[lindex [clock_tree [driven_net $gate]] 2] > 0}]
