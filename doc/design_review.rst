@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started. Each 
 was shown with a concrete case, and its fix is part of the Plantain-TRN specification and the
 Plantain-TRN interface document. A later change to the architecture gets the same review and
 adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline, SG-1 to
-SG-6 from the review of the 36 Gbps grade of release 2.0, and PR-1 to PR-8 from the review of
-the power recovery of release 2.1.
+SG-6 from the review of the 36 Gbps grade of release 2.0, PR-1 to PR-8 from the review of
+the power recovery of release 2.1, and PR-9 to PR-12 from the project's own checks on the first
+layout of release 2.1.
 
 The last column names the test, check or make target that covers each finding. Their results
 are recorded in the run records and the README, not in this table.
@@ -560,3 +561,38 @@ how two grades share one layout and one run.
      - Minor
      - The table and the estimate are corrected. Both top goals still hold.
      - The run record Power reading of release 2.0 by unit.
+   * - PR-9
+     - The lane's clock stage padded each gated branch behind its gate, so a gate stood ahead of
+       its own flops by the pads as well as its tree. The gate of the read window's latency
+       count, whose enable comes from ck_half and ck_quarter registers, stood 129.5 ps ahead of
+       them at SS in flat timing, over the 100 ps allowed at crossing flops.
+     - Medium
+     - A gated branch is padded ahead of its gate's clock pin. The pads then toggle while the
+       gate is closed too.
+     - The crossing-arrival report at SS and FF (``make timing-checks``).
+   * - PR-10
+     - The top's ck_phy registers, set 25 ps after the lanes' flops at SS (CL-8), came out
+       39 ps later still once routed, 84 ps after the lanes' flops: 115.7 ps of ck_phy skew
+       across the hierarchy, and the reset register 145.2 ps after the table SRAM's clock, whose
+       write enable the reset now gates.
+     - Medium
+     - The top's ck_phy registers are set 40 ps before the lanes' register target at the clock
+       stage, which replaces CL-8's 25 ps after it. The receive inputs' hold at FF, which CL-8
+       protected, had 51.6 ps on that layout.
+     - The hierarchy skew and crossing-arrival reports at SS and FF, and hold at FF in trn_top
+       and trn_top_36g.
+   * - PR-11
+     - The top's hold and fanout repairs at global route can hang buffers straight on an input
+       port's net: scan_en met two hold buffers and a fanout buffer and no port buffer.
+     - Medium
+     - After each repair at global route and in the ECO, an input port whose net has more than one
+       load, or no buffer or inverter, gets one buffer again beside its pin.
+     - The port rule of the flat timing check.
+   * - PR-12
+     - Flat timing, with the lanes' own netlists and parasitics, read hold on the lanes' map
+       writes into the map controls 8.8 ps worse than the top's timing with the lane views:
+       -1.9 ps against +6.9 ps at FF.
+     - Medium
+     - The top's final check holds every path from a lane pin to 10 ps of hold, and the ECO pads
+       such paths to 15 ps.
+     - Flat timing at FF (``make timing-checks``).

@@ -77,11 +77,19 @@ set margin $::env(ECO_MARGIN)
 # netlists and parasitics, read hold on them up to 8.8 ps worse than the lanes' views do (the lanes'
 # map writes into the map controls at FF on the 4c443b5 layout: -1.9 ps flat, +6.9 ps here).
 set lane_margin $::env(ECO_LANE_MARGIN)
-proc endpoint_margin {path} {
-  if {[regexp {^u_lane_\d+/} [get_full_name [get_property $path startpoint]]]} {
+proc endpoint_margin {start} {
+  if {[regexp {^u_lane_\d+/} $start]} {
     return [expr {$::margin + $::lane_margin}]
   }
   return $::margin
+}
+
+# Endpoint pin, slack and start of each path, read before the next search, which frees the paths
+# of the one before.
+proc short_paths {args} {
+  return [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+    list [get_property $path endpoint] [get_property $path slack] [get_full_name [get_property $path startpoint]]
+  }]
 }
 set buffer_cell BUFx2_ASAP7_75t_R
 set max_buffers 6
@@ -90,29 +98,30 @@ set max_buffers 6
 set targets [dict create]
 set skipped {}
 set lane_outputs [get_pins -quiet u_lane_*/* -filter "direction == output"]
-set short_paths [concat \
-  [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] \
-  [find_timing_paths -path_delay min -from $lane_outputs -group_path_count 100000 -endpoint_path_count 1 \
-     -slack_max [expr {$margin + $lane_margin}]]]
-foreach path $short_paths {
-  set pin [get_property $path endpoint]
+set short [concat [short_paths -slack_max $margin] \
+  [short_paths -from $lane_outputs -slack_max [expr {$margin + $lane_margin}]]]
+foreach record $short {
+  lassign $record pin slack start
+  if {$slack >= [endpoint_margin $start]} {
+    continue
+  }
   if {[dict exists $targets [get_full_name $pin]]} {
     set entry [dict get $targets [get_full_name $pin]]
-    if {[dict get $entry extracted] - [dict get $entry margin] <= [get_property $path slack] - [endpoint_margin $path]} {
+    if {[dict get $entry extracted] - [dict get $entry margin] <= $slack - [endpoint_margin $start]} {
       continue
     }
   }
   set name [get_full_name $pin]
   set net [get_nets -quiet -of_objects $pin]
   if {[get_property $pin is_port]} {
-    lappend skipped [list $name [get_property $path slack] "output port, not padded"]
+    lappend skipped [list $name $slack "output port, not padded"]
     continue
   }
   if {$net ne "" && [string match phy_* [get_full_name $net]]} {
-    lappend skipped [list $name [get_property $path slack] "PHY input, left to the lane"]
+    lappend skipped [list $name $slack "PHY input, left to the lane"]
     continue
   }
-  dict set targets $name [dict create pin $pin extracted [get_property $path slack] margin [endpoint_margin $path]]
+  dict set targets $name [dict create pin $pin extracted $slack margin [endpoint_margin $start]]
 }
 estimate_parasitics -placement
 dict for {name entry} $targets {
