@@ -397,3 +397,21 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 29 (M4) at the first global route
      - 0 (drc)
      - one ECO round (44 hold buffers), 890 hold buffers in all; power 30.875 / 33.075 mW (68.9 / 76.0 in release 2.0)
+   * - Lane, second layout after the repairs (run record Port and register-crossing repairs, section Second layout)
+     - c1369a6
+     - trn_lane and trn_lane_36g SIGNOFF PASS (27 each, power goals included); own lane area check fails (56.04%)
+     - 36 Gbps: lane SS +95.9. 32 Gbps: lane SS +136.9
+     - 0
+     - +7.7
+     - 0
+     - 0 (drc)
+     - lane 2,287.1 um2 of cells; power 1.905 / 2.148 mW; IR 0.126% / 0.142%; gated branches padded ahead of their gates
+   * - Top, second layout after the repairs (run record Port and register-crossing repairs, section Second layout)
+     - c40fced
+     - routed, one ECO round (52 hold buffers), final check passed; sign-off at 32 Gbps not ended (18 checks passed, parasitics and electrical open on their 'tool:' rows), 36 Gbps not run; own checks fail on clock arrivals (reset register, -111.3 ps) and lane area
+     - flat timing, 36 Gbps: SS +1.6. 32 Gbps: SS +103.0
+     - 0
+     - +5.2 (flat)
+     - 0 at the first global route
+     - 0 (droute)
+     - 1,371 hold buffers from repair; ck_phy skew across the hierarchy 47.9 ps at SS

@@ -219,3 +219,111 @@ The own checks on these databases:
   against 100 ps. Left open.
 - The hand-off views (``make handoff-all``) were not written from these databases.
 
+
+Second layout: clock arrivals, port buffers and lane-pin hold
+-------------------------------------------------------------
+
+The misses of the own checks above were traced to four causes, and both levels were laid out a
+second time with the flow of c40fced on the same RTL (design review PR-9 to PR-12):
+
+- The lane's clock stage padded each gated branch behind its gate, so the gate stood ahead of its
+  flops by its pads as well as by its tree. A gated branch is now padded ahead of the gate's clock
+  pin (765e9d6). The lane's pads toggle while a gate is closed, which the lane's power shows
+  (1.905 mW against 1.890 mW).
+- The top's 18 ck_phy registers, set 25 ps after the lanes' register target at the clock stage,
+  came out 39 ps later still once routed: flat timing put them 84 ps after the lanes' flops at SS
+  (505.9 ps against about 422 ps) and 17 ps after them at FF. Their chain ran 12 BUFx2 delay cells
+  into the RTL's ck_phy root buffer and two tree levels. They are now set 40 ps before the target
+  (765e9d6): the chain has 8 cells and the registers' mean stood at 390.3 ps at the clock stage
+  (target 437.8 ps). On the 4c443b5 top the receive inputs, whose hold at FF an earlier ck_phy
+  reference costs, had 51.6 ps of hold at FF and phy_cmd 26.0 ps; the phy_cmd outputs' hold at SS
+  (4.9 ps) gains from it.
+- The hold and fanout repairs at global route had hung two hold buffers and a fanout buffer on the
+  scan_en port's net. After each repair at global route and in the ECO, a port net with more
+  than one load or without a buffer gets one buffer again beside its pin (765e9d6). On this
+  layout no port needed one (the stage logs read "Port buffers restored: none"); on the 4c443b5
+  top the same procedure buffered scan_en alone, with hold7588, hold6729 and fanout1025 behind
+  the new buffer.
+- Flat timing reads the lanes' map writes into the map controls 8.8 ps worse in hold than the
+  top's timing with the lane views (-1.9 ps against +6.9 ps at FF on the 4c443b5 top). The top's
+  final check now holds every path from a lane pin to 10 ps of hold, and the ECO pads such paths
+  to 15 ps (765e9d6). On the 4c443b5 top the new rule of the final check fails 73 endpoints at FF
+  (worst +6.9 ps, u_lane_1/map_data[51] to u_map_ctl_1.ram_wd[51]).
+
+Two faults of the new scripts showed on the way and were mended: the top's clock stage stopped
+when the search's gate was the first branch padded, since the free registers' head then found
+the pad (c1369a6), and the ECO plan session crashed in OpenSTA when it read paths of its first
+search after the second (c40fced).
+
+Lane. The clock stage padded 12 ck_phy branch buffers (6 on the free flops) and 23 ck_quarter ones,
+all ahead of their gates; the lane has 14,608 cells after routing (14,531 on 4c443b5). One slew
+ECO swap again (input1219, the test_mode port buffer). Sign-off (``signoff run --record``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane (layout of c1369a6's flow)
+     - 32 Gbps
+     - 36 Gbps
+   * - Verdict
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed
+   * - Setup at SS / hold
+     - +136.9 / +7.7 ps
+     - +95.9 / +7.7 ps
+   * - Power (goal)
+     - 1.905 mW (3.0 mW)
+     - 2.148 mW (3.4 mW)
+   * - IR drop
+     - 0.126%
+     - 0.142%
+   * - Cell area
+     - 2,287.1 um2
+     - same layout
+
+Top. Built from the floorplan on the final lane's views (the lane views now come from the lane
+after its ECO stage, so no ``-D lane_views`` is needed). Global route had no overflow on any
+layer at its first pass, and detailed route ended with no violation. The final check failed on
+6_1_finish (hold at FF -7.2 ps on 18 endpoints, the register file's table words into the
+configuration bus's shadow, and -3.7 ps at SS on phy_sync into its first synchronizer flop; no
+lane-pin path under 10 ps), so the ECO round ran: 52 hold buffers from the plan sessions, 126 nets
+routed again, and 6_5_eco_finish passed every session (hold at FF +5.2 ps; lane-pin paths +12.2
+ps at FF in func, +16.4 ps in shift). The top has 1,371 hold buffers from repair and 52 from the
+ECO, against 853 and 44 on the 4c443b5 top; the earlier ck_phy registers at FF cost the extra
+buffers.
+
+Own checks on the second layout. ``make timing-checks`` read the lane's sign-off and an
+extraction of the final top by ``signoff run signoff/trn_top.toml --only parasitics`` (its own
+folder), since the top's full sign-off was still running:
+
+- Flat timing passed at both grades in both modes at SS and FF. 32 Gbps: func SS setup
+  +103.0 ps, hold at FF +5.2 ps. 36 Gbps: func SS setup +1.6 ps, on u_clock_reset.rst_n to
+  u_slot_2.grant_count[7] (ck_half), with +23.8 ps on rst_n to the table SRAM's we_in; hold
+  +5.2 ps. The lanes' map writes into the map controls no longer bind hold. The port rule passed:
+  4,032 PHY ports on their lane pins, 186 other ports behind one top buffer each, none without.
+- Insertion and skew passed: ck_phy skew across the hierarchy 47.9 ps at SS and 61.5 ps at FF
+  (115.7 ps at SS on 4c443b5). The top's ck_phy registers' mean is 402.5 ps at SS (390.3 ps at
+  the clock stage, so 12 ps later once routed where 4c443b5 moved 39 ps) and 229.4 ps at FF.
+- The clock-arrival check failed on one class at both corners. The lanes' gate enables now stand
+  within 82.0 ps (ck_half to ck_phy at SS; 129.5 ps on 4c443b5), top ck_phy to ck_half at -38.4
+  ps and top to lane ck_phy at -35.3 ps. But the top's reset register now launches up to 111.3 ps
+  before the latest top ck_quarter registers that it resets (SS, u_clock_reset.rst_n to
+  u_table_ctl.valid[55]; -113.5 ps at FF), 122 of the 633 paths over 100 ps: the top's
+  ck_quarter registers spread from 414.1 to 498.1 ps at SS, and the ck_phy registers moved from
+  their late side to their early side. A window for the reset register exists between about
+  398 ps (the latest ck_quarter registers less 100 ps) and about 470 ps (the table SRAM's clock
+  plus 100 ps) at SS; the clock stage's offset of -40 ps overshot it.
+- ``make sim-checks`` passed on the final databases: scan shift through all lane and top chains,
+  the four-state reset simulation and the divider-phase simulation.
+- Vt mix passed. The lane area check failed: the lane's cells and taps fill 56.04% of its core
+  (2,312.5 um2 in 4,126.7 um2) against the 56% of the requirements, 55.90% on 4c443b5. The pads
+  that now stand ahead of the gates and the cells that moved with them took 5.6 um2.
+
+The top's sign-off of this layout (``signoff run signoff/trn_top.toml --record``) was started at
+15:26 and had not ended when this record was written: lock, size, design, structure,
+equiv, bench, coverage, gatesim, rtl, grid, crossings, lvs, power, placement, slack (48 of 48),
+corners, macros and ir passed, and parasitics and electrical were open on their 'tool:' rows with the same
+lines as before ("4032 of 34325 loaded nets have no or partial parasitics" at each corner;
+"4032 ports meet logic with no buffer or pad between"). The other checks, the 36 Gbps run and the
+hand-off were not run to their end, so the top of this layout is not signed off.
