@@ -808,7 +808,8 @@ order is marked free, both outcomes are correct and the testbench accepts either
        least one sweep point apart.
    * - Register read of a map word that the lane writes
      - Served in arrival order. In the same cycle the write goes first and the read returns the
-       new word.
+       new word. A read that waits for the search engine is served after the lane writes that
+       arrive while it waits, and returns the word as they left it.
    * - Register read of any map while the search engine runs
      - Served after the search, whichever channel it works on, because the search and the
        register port share the map word multiplexer. The wait is at most 272 ck_quarter cycles

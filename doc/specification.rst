@@ -426,8 +426,8 @@ the top's own logic through the same pipeline depth, and all nine leave reset in
 ck_phy cycle.
 
 A reset of the ck_phy family reaches the logic of every level at the second ck_phy edge after
-rst_phy_n falls, and each output at the next edge of its clock. A handshake at or before that
-second edge is accepted, and its window may carry no command.
+rst_phy_n falls, and each output at the next edge of its clock. A handshake up to the first
+ck_half edge after that second edge is accepted, and its window may carry no command.
 
 The top also derives rst_cold_n, which falls at any ck_phy edge at which both synchronized
 resets are low (power-on) and rises with the release of the ck_phy family. It reaches the lanes
