@@ -14,12 +14,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
+# Hold margin as in the repair after the clock tree.
 global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-repair_timing -hold -hold_margin 10 -setup_margin 5
+repair_timing -hold -hold_margin 8 -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_$corner.rpt
 check_placement -verbose
