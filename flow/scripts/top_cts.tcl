@@ -282,15 +282,17 @@ set target [expr {$lane_pin_mean + $::env(TOP_LANE_CLOCK_LATENCY)}]
 puts [format "Lane clock pins at %.1f ps, target for the top's registers %.1f ps" $lane_pin_mean $target]
 
 # The PHY budgets at the top count from the top's own ck_phy registers, whose delay chain scales
-# more from SS to FF than the lanes' trees. Set 25 ps after the target here, on the 4c443b5 layout
-# they came out 39 ps later still once routed and extracted (the chain's last stages drive long
-# wires): in flat timing at SS they stood 84 ps after the lanes' flops, which put the ck_phy skew
-# across the hierarchy at 115.7 ps and the reset register 145.2 ps after the table SRAM's clock, over
-# the 100 ps of the skew target, while at FF they were 17 ps after the lanes' flops. The receive
-# inputs' hold at FF, which an earlier ck_phy reference costs, had 51.6 ps on that layout. They are
-# set 40 ps before the target here, which should put them near the lanes' flops at SS once routed
-# and some 20 ps ahead of them at FF.
-set phy_offset -40.0
+# more from SS to FF than the lanes' trees. Set 25 ps after the target, on the 4c443b5 layout they
+# came out 39 ps later still once routed and extracted (the chain's last stages drive long wires):
+# in flat timing at SS they stood 84 ps after the lanes' flops, which put the ck_phy skew across
+# the hierarchy at 115.7 ps and the reset register 145.2 ps after the table SRAM's clock, over the
+# 100 ps of the skew target. Set 40 ps before the target, on the 765e9d6 layout they came out 12 ps
+# after their estimate here, at 402.5 ps at SS, and the reset register launched 111.3 ps before the
+# latest top ck_quarter registers (498.1 ps), over the same 100 ps. The reset register has a
+# window of about 398 ps (those registers less 100 ps) to 470 ps (the table SRAM's clock plus
+# 100 ps) at SS, and the lanes' ck_phy flops stand at 405 to 435 ps. They are set 15 ps before the
+# target here, which should put them at about 427 ps at SS once routed, inside both.
+set phy_offset -15.0
 
 # The lanes' map writes into the map controls are hold paths at FF. With the ck_quarter registers
 # 12 ps after the target at SS (12 ps before the lanes' registers at FF), global route put 1,941
