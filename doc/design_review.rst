@@ -7,8 +7,8 @@ was shown with a concrete case, and its fix is part of the Plantain-TRN specific
 Plantain-TRN interface document. A later change to the architecture gets the same review and
 adds rows here. DR-20 to DR-24 come from the review of the new lane and die outline, SG-1 to
 SG-6 from the review of the 36 Gbps grade of release 2.0, PR-1 to PR-8 from the review of
-the power recovery of release 2.1, and PR-9 to PR-12 from the project's own checks on the first
-layout of release 2.1.
+the power recovery of release 2.1, PR-9 to PR-12 from the project's own checks on the first
+layout of release 2.1, and PR-13 and PR-14 from those on its second layout.
 
 The last column names the test, check or make target that covers each finding. Their results
 are recorded in the run records and the README, not in this table.
@@ -576,9 +576,9 @@ how two grades share one layout and one run.
        across the hierarchy, and the reset register 145.2 ps after the table SRAM's clock, whose
        write enable the reset now gates.
      - Medium
-     - The top's ck_phy registers are set 40 ps before the lanes' register target at the clock
-       stage, which replaces CL-8's 25 ps after it. The receive inputs' hold at FF, which CL-8
-       protected, had 51.6 ps on that layout.
+     - The top's ck_phy registers are set before the lanes' register target at the clock stage,
+       which replaces CL-8's 25 ps after it; PR-13 gives the offset. The receive inputs' hold at
+       FF, which CL-8 protected, had 51.6 ps on that layout.
      - The hierarchy skew and crossing-arrival reports at SS and FF, and hold at FF in trn_top
        and trn_top_36g.
    * - PR-11
@@ -596,3 +596,23 @@ how two grades share one layout and one run.
      - The top's final check holds every path from a lane pin to 10 ps of hold, and the ECO pads
        such paths to 15 ps.
      - Flat timing at FF (``make timing-checks``).
+   * - PR-13
+     - Set 40 ps before the lanes' register target, the top's ck_phy registers came out at
+       402.5 ps at SS, and the reset register launched 111.3 ps before the latest top ck_quarter
+       registers that it resets (u_table_ctl.valid[55], 498.1 ps), over the 100 ps allowed at
+       crossing flops. Its window is about 398 ps (those registers less 100 ps) to 470 ps (the
+       table SRAM's clock plus 100 ps) at SS.
+     - Medium
+     - The top's ck_phy registers are set 15 ps before the target, which puts them near 427 ps
+       at SS once routed.
+     - The crossing-arrival and hierarchy skew reports at SS and FF (``make timing-checks``).
+   * - PR-14
+     - With PR-9's pads ahead of the gates, the pattern generators' ck_phy branch stood 9.1 ps
+       after the free flops at the clock stage (3.6 ps on the first layout), and the seed loads
+       from ck_quarter into it took 80 more hold buffers: the routed lane's cells filled 56.04%
+       of its core, over the requirements' 56%.
+     - Medium
+     - The lane's hold repair keeps 8 ps beyond the SDC's uncertainty instead of 10, still over
+       the 6 ps by which a block's hold has read worse in flat timing than alone: 1,344 hold
+       buffers at global route instead of 1,437, and 55.87% routed.
+     - The lane area check and flat hold at FF (``make timing-checks``).

@@ -1,32 +1,32 @@
 name,figure,value
 trn_lane,bench_grant_latency_half_cycles,3
 trn_lane,bench_map_search_cycles,270
-trn_lane,cell_area_um2,2287.09
+trn_lane,cell_area_um2,2280.31
 trn_lane,core_area_um2,4126.72
 trn_lane,die_area_um2,4414.36
 trn_lane,excepted_endpoints,0
 trn_lane,exceptions,4
-trn_lane,hold_slack_ns,0.007724
+trn_lane,hold_slack_ns,0.005285
 trn_lane,period_ns,0.941176
-trn_lane,power_mw,1.9054
-trn_lane,setup_slack_ns,0.136907
+trn_lane,power_mw,1.90566
+trn_lane,setup_slack_ns,0.151565
 trn_lane,synth_cells,12159
 trn_lane,timed_endpoints,12256
-trn_lane,wire_length_um,69396.2
+trn_lane,wire_length_um,69289.2
 trn_lane_36g,bench_grant_latency_half_cycles,3
 trn_lane_36g,bench_map_search_cycles,270
-trn_lane_36g,cell_area_um2,2287.09
+trn_lane_36g,cell_area_um2,2280.31
 trn_lane_36g,core_area_um2,4126.72
 trn_lane_36g,die_area_um2,4414.36
 trn_lane_36g,excepted_endpoints,0
 trn_lane_36g,exceptions,4
-trn_lane_36g,hold_slack_ns,0.007724
+trn_lane_36g,hold_slack_ns,0.005285
 trn_lane_36g,period_ns,0.833333
-trn_lane_36g,power_mw,2.14797
-trn_lane_36g,setup_slack_ns,0.095936
+trn_lane_36g,power_mw,2.1483
+trn_lane_36g,setup_slack_ns,0.110594
 trn_lane_36g,synth_cells,12159
 trn_lane_36g,timed_endpoints,12256
-trn_lane_36g,wire_length_um,69396.2
+trn_lane_36g,wire_length_um,69289.2
 trn_top,bench_grant_latency_half_cycles,3
 trn_top,bench_map_search_cycles,270
 trn_top,cell_area_um2,4143.32
