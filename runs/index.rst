@@ -415,3 +415,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0 at the first global route
      - 0 (droute)
      - 1,371 hold buffers from repair; ck_phy skew across the hierarchy 47.9 ps at SS
+   * - Lane, third layout: hold margin 8 ps (run record Port and register-crossing repairs, section Third layout)
+     - ee857b6
+     - trn_lane and trn_lane_36g SIGNOFF PASS (27 each, power goals included); own lane area check passes (55.87%)
+     - 36 Gbps: lane SS +110.6. 32 Gbps: lane SS +151.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (drc)
+     - lane 2,280.3 um2 of cells, 14,515 cells; 1,344 hold buffers at global route (1,437); power 1.906 / 2.148 mW; IR 0.125% / 0.141%

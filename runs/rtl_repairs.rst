@@ -327,3 +327,90 @@ corners, macros and ir passed, and parasitics and electrical were open on their 
 lines as before ("4032 of 34325 loaded nets have no or partial parasitics" at each corner;
 "4032 ports meet logic with no buffer or pad between"). The other checks, the 36 Gbps run and the
 hand-off were not run to their end, so the top of this layout is not signed off.
+
+
+Third layout: the reset register's window and the lane's area
+--------------------------------------------------------------
+
+The two own-check misses of the second layout were traced to their causes (design review PR-13
+and PR-14), and both levels were laid out a third time on the same RTL.
+
+- The lane's cells filled 56.04% of its core. Against the first layout it had 81 more hold
+  buffers (1,437 against 1,356), and ``scripts/hold_classes.tcl`` put 80 of them in its class
+  "other" (128 against 48). Traced to their sinks, they sit on the pattern generators' seed
+  loads, from u_lane_cfg.seed (ck_quarter) into g_pattern[k].u_pattern.state (ck_phy): the
+  clock stage's LVT pad ahead of the pattern branch's gate put that branch 9.1 ps after the free
+  ck_phy flops at SS, where the pad behind the gate had put it 3.6 ps after, and each seed load
+  took two or three hold buffers where one had served. A first trial chose each new gate pad's
+  threshold voltage (SLVT, LVT or RVT) to land its branch nearest the free flops. It brought the
+  pattern branch to 4.8 ps, but it left the gated ck_quarter branches 5 to 8 ps before their free
+  flops, and global route then had 1,546 hold buffers (570 into ck_half and ck_quarter flops,
+  against 432) and 56.21%, so it was not kept. The lane's hold repair now keeps 8 ps beyond the
+  SDC's uncertainty instead of 10 (ee857b6), still over the 6 ps by which a block's hold has read
+  worse in flat timing than alone. From the same clock tree global route had 1,344 hold buffers
+  (640 receive, 391 into divided flops, 213 scan, 100 other), and the routed lane fills 55.87%.
+- The top's ck_phy registers were set 15 ps before the lanes' register target instead of 40 ps
+  (42fc2eb), for a reset register inside its window of about 398 to 470 ps at SS. The clock
+  stage put their mean at 431.4 ps after legalization (target 437.1 ps).
+
+Lane (flow of ee857b6). The clock tree is the second layout's; one slew ECO swap again
+(input1219). 14,515 cells after routing. Sign-off (``signoff run --record``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane (layout of ee857b6's flow)
+     - 32 Gbps
+     - 36 Gbps
+   * - Verdict
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed
+   * - Setup at SS / hold at FF
+     - +151.6 / +5.3 ps
+     - +110.6 / +5.3 ps
+   * - Power (goal)
+     - 1.906 mW (3.0 mW)
+     - 2.148 mW (3.4 mW)
+   * - IR drop
+     - 0.125%
+     - 0.141%
+   * - Utilization (cells and taps)
+     - 55.87%
+     - same layout
+
+Top (flow of 42fc2eb). Built from the floorplan on the final lane's views. The clock stage put
+the ck_phy registers' chain at 10 delay buffers. Global route ended with no overflow on any layer,
+and detailed route with no violation; the hold repair at global route buffered scan_en's port
+again ("Port buffers restored: scan_en" in the slow session). The final check failed on
+6_1_finish on two items: hold at FF -2.2 ps on 4 endpoints (u_cfg_bus.steps_shadow into
+u_cfg_bus.sweep_steps, func and shift), and a clock pin slew of 116.7 ps at TT against 60 ps on
+clknet_leaf_89_u_search.ck_data, a leaf of the search's gated data path (u_search.result_upper[11]
+and u_search.best_start[2]). One ECO round mended both: 44 hold buffers from the plan sessions,
+the slow clock leaf split with a copy of its driver for its two far pins, 108 nets routed again,
+and 6_5_eco_finish passed every session (hold at FF +0.4 ps on ck_quarter in func, lane-pin paths
++19.3 ps at FF; clock pin slew 44.7 ps at TT). The top has 1,450 hold buffers from repair and 44
+from the ECO (1,371 and 52 on the second layout), and 39,790 instances other than fillers, the
+eight lanes and nine SRAMs among them.
+
+Own checks on the third layout. ``make timing-checks`` read the lane's sign-off and an extraction
+of the final top by ``signoff run signoff/trn_top.toml --only parasitics`` (its own folder), made
+while the top's sign-off runs went on:
+
+- Flat timing passed at both grades in both modes at SS and FF. 32 Gbps: func SS setup +145.4 ps,
+  hold +5.1 ps at FF. 36 Gbps: func SS setup +94.7 ps (u_lane_3's applied code into scan_out[15]),
+  +97.8 ps on the reset register into u_retrain.sweep_type[2] (+1.6 ps into a slot scheduler's
+  grant count on the second layout); hold +5.1 ps at FF. The port rule passed: 4,032 PHY ports on
+  their lane pins, 186 other ports behind one top buffer each, none without.
+- Clock arrivals passed at both corners. The top's reset register now launches at most 65.8 ps
+  after the table SRAM's clock at SS and 50.4 ps before the latest top ck_quarter registers at FF
+  (-111.3 ps at SS on the second layout); the worst class is the lanes' ck_half into their ck_phy
+  gate enables, 81.2 ps at SS.
+- Insertion and skew passed: the top's ck_phy registers' mean is 425.5 ps at SS (431.4 ps at the
+  clock stage, so 6 ps earlier once routed) and 240.7 ps at FF; ck_phy skew across the hierarchy
+  42.9 ps at SS and 44.5 ps at FF; ck_quarter 74.7 ps at SS and 66.6 ps at FF.
+- Vt mix passed (SLVT 11.3% of 144,281 cells; lane 12.9%, top's own cells 4.9%). The lane area
+  check passed: 55.87% (shown as 55.9%), channels 10.368 um.
+- ``make sim-checks`` passed on the final databases: scan shift through all 36 chains of the
+  whole block (each lane's four and the top's four), the four-state reset simulation and the
+  divider-phase simulation.
