@@ -424,3 +424,12 @@ extracted layout with propagated clocks, and the hold column gives the worst hol
      - 0
      - 0 (drc)
      - lane 2,280.3 um2 of cells, 14,515 cells; 1,344 hold buffers at global route (1,437); power 1.906 / 2.148 mW; IR 0.125% / 0.141%
+   * - Top, third layout: ck_phy registers 15 ps before the target (run record Port and register-crossing repairs, section Third layout)
+     - 42fc2eb
+     - routed, one ECO round (44 hold buffers, one clock leaf split), final check passed; trn_top and trn_top_36g SIGNOFF OPEN, 28 passed each, open only on the two 'tool:' rows; every own check, sim check and the hand-off pass
+     - 36 Gbps: SS +97.8 (flat +94.7). 32 Gbps: SS +159.6 (flat +145.4)
+     - 0
+     - +5.1
+     - 0
+     - 0 (droute)
+     - 1,450 hold buffers from repair; power 30.98 / 33.20 mW; IR 0.66% / 0.74%; ck_phy skew across the hierarchy 42.9 ps at SS

@@ -414,3 +414,37 @@ while the top's sign-off runs went on:
 - ``make sim-checks`` passed on the final databases: scan shift through all 36 chains of the
   whole block (each lane's four and the top's four), the four-state reset simulation and the
   divider-phase simulation.
+- ``make handoff-all`` passed on the final databases: the views with their read-back check (every
+  constraint file reads on its own with no warning), the pin order against the committed pin
+  file, and the crossing-arrival report (runs/crossing_arrivals.rst, regenerated).
+
+Top sign-off of the third layout (``signoff run --record`` at each grade, side by side, six jobs
+each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top (layout of 42fc2eb's flow)
+     - 32 Gbps
+     - 36 Gbps
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed; open: parasitics, electrical
+     - SIGNOFF OPEN, 28 passed; open: parasitics, electrical
+   * - Setup at SS / hold at FF
+     - +159.6 / +5.1 ps
+     - +97.8 / +5.1 ps
+   * - Power (goal)
+     - 30.98 mW (46 mW)
+     - 33.20 mW (51 mW)
+   * - IR drop
+     - 0.66%
+     - 0.74%
+   * - Faults
+     - 4 of 4 caught
+     - 4 of 4 caught
+
+The two open checks fail only on their 'tool:' rows, with the lines of earlier layouts: "4032 of
+34459 loaded nets have no or partial parasitics" at each corner, and "4032 ports meet logic with
+no buffer or pad between" (12 of 13 electrical items passed). So the top of the third layout is
+not signed off, and its open items are the two 'tool:' rows alone.

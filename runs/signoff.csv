@@ -29,36 +29,36 @@ trn_lane_36g,timed_endpoints,12256
 trn_lane_36g,wire_length_um,69289.2
 trn_top,bench_grant_latency_half_cycles,3
 trn_top,bench_map_search_cycles,270
-trn_top,cell_area_um2,4143.32
+trn_top,cell_area_um2,4201.91
 trn_top,core_area_um2,89382.5
 trn_top,die_area_um2,90881.2
 trn_top,excepted_endpoints,6114
 trn_top,exceptions,22
-trn_top,hold_slack_ns,0.004877
+trn_top,hold_slack_ns,0.005077
 trn_top,max_delays_ns,10.9412
 trn_top,multicycles,10
 trn_top,period_ns,0.941176
-trn_top,power_mw,30.8749
-trn_top,setup_slack_ns,0.109371
+trn_top,power_mw,30.9826
+trn_top,setup_slack_ns,0.159632
 trn_top,synth_cells,23812
 trn_top,timed_endpoints,34576
-trn_top,wire_length_um,438754
+trn_top,wire_length_um,443789
 trn_top_36g,bench_grant_latency_half_cycles,3
 trn_top_36g,bench_map_search_cycles,270
-trn_top_36g,cell_area_um2,4143.32
+trn_top_36g,cell_area_um2,4201.91
 trn_top_36g,core_area_um2,89382.5
 trn_top_36g,die_area_um2,90881.2
 trn_top_36g,excepted_endpoints,6114
 trn_top_36g,exceptions,22
-trn_top_36g,hold_slack_ns,0.004877
+trn_top_36g,hold_slack_ns,0.005077
 trn_top_36g,max_delays_ns,10.8333
 trn_top_36g,multicycles,10
 trn_top_36g,period_ns,0.833333
-trn_top_36g,power_mw,33.0754
-trn_top_36g,setup_slack_ns,0.014478
+trn_top_36g,power_mw,33.1975
+trn_top_36g,setup_slack_ns,0.097841
 trn_top_36g,synth_cells,23812
 trn_top_36g,timed_endpoints,34576
-trn_top_36g,wire_length_um,438754
+trn_top_36g,wire_length_um,443789
 trn_top_eco1,bench_grant_latency_half_cycles,3
 trn_top_eco1,bench_map_search_cycles,270
 trn_top_eco1,cell_area_um2,4139.33
